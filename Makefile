@@ -24,15 +24,16 @@ CHECK_SCRIPTS = flow/scripts/check_constraints.tcl flow/scripts/check_supplies.t
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl floorplan_size.tcl floorplan.tcl \
 	scan_swap.tcl macro_placement.tcl check_macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
-LATE_SCRIPTS = $(filter-out $(SYNTH_SCRIPTS) $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) $(CHECK_SCRIPTS) \
-	flow/scripts/save_image.tcl,$(wildcard flow/scripts/*.tcl))
+CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl port_clocks.tcl)
+ROUTE_SCRIPTS =
+FINAL_SCRIPTS =
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SETTINGS) flow/constraints/chiemsee_pau_func.sdc $(SYNTH_SCRIPTS)
 FLOORPLAN_INPUTS = $(RUN)/synth.sha256 $(SETTINGS) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(CHECK_SCRIPTS)
 PLACE_INPUTS = $(RUN)/floorplan.sha256 $(SETTINGS) $(CONSTRAINTS) $(PLACE_SCRIPTS) $(CHECK_SCRIPTS)
-CTS_INPUTS = $(RUN)/place.sha256 $(SETTINGS) $(LATE_SCRIPTS)
-ROUTE_INPUTS = $(RUN)/cts.sha256 $(SETTINGS) $(LATE_SCRIPTS)
-FINAL_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(LATE_SCRIPTS)
+CTS_INPUTS = $(RUN)/place.sha256 $(SETTINGS) $(CTS_SCRIPTS)
+ROUTE_INPUTS = $(RUN)/cts.sha256 $(SETTINGS) $(ROUTE_SCRIPTS)
+FINAL_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
 
 # each stamp holds the digest of its stage's inputs, the previous stamp among them, so a
 # stage is redone when their content changes and not when their dates do
@@ -55,7 +56,7 @@ check_constraints = for mode in flow func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	done
 
-.PHONY: synth floorplan place cts route final image checks early ci-flow function xcheck ci clean
+.PHONY: synth floorplan place cts route final image checks early ci-flow function xcheck ci clean path-groups signoff
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RUN)/synth.v,\
@@ -99,6 +100,24 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(RUN)/placed.odb --out build/signoff_early -j 4
 
 ci-flow: place checks early
+
+# path groups on the routed design, with sign-off's parasitics
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+path-groups:
+	PATH_GROUPS_ODB=$(RUN)/final.odb \
+	PATH_GROUPS_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_GROUPS_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/path_groups.tcl
+
+# the block from a clean checkout to GDS, then sign-off and the project's own checks
+# every step runs even after a failure, and the target fails if any of them did
+signoff:
+	$(MAKE) final checks NUM_CORES=8
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	$(MAKE) path-groups NUM_CORES=8 || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # testbench, coverage and mutants on the RTL
 function:

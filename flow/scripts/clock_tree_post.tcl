@@ -30,28 +30,37 @@ foreach {iterm root} $::macro_clock_pins {
   dict lappend macros [$iterm getInst] $iterm
   dict set roots [$iterm getInst] $root
 }
+# the buffers below a net, through buffers only, as {x y instance output}
+proc ::clock_tree_buffers {net} {
+  set buffers {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set net [lindex $waiting end]
+    set waiting [lrange $waiting 0 end-1]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || ![$sink isInputSignal]} continue
+
+      # the tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend buffers [list $x $y $inst $output]
+      lappend waiting $output
+    }
+  }
+  return $buffers
+}
+
 set trees {}
 set index 0
 dict for {macro pins} $macros {
   set root [dict get $roots $macro]
   if {![dict exists $trees $root]} {
     set buffers {}
-    set waiting [list [$block findNet $root]]
-    while {[llength $waiting]} {
-      set net [lindex $waiting end]
-      set waiting [lrange $waiting 0 end-1]
-      foreach sink [$net getITerms] {
-        set inst [$sink getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] || ![$sink isInputSignal]} continue
-
-        # the tree builder's dummy loads drive nothing
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        lappend buffers [list $x $y $arrival $inst]
-        lappend waiting $output
-      }
+    foreach buffer [::clock_tree_buffers [$block findNet $root]] {
+      lassign $buffer x y inst
+      lappend buffers [list $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $inst]
     }
     dict set trees $root $buffers
   }
@@ -104,6 +113,10 @@ dict for {macro pins} $macros {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# port registers near the mean arrival, ahead of the repair that follows
+# (the moves change no placement, and the script ends with new parasitics)
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 # setup, then hold with its margin, in two rounds
 # each round leaves a few endpoints short (RSZ-0062, RSZ-0064) that the next
