@@ -1,6 +1,9 @@
 include = "signoff/chiemsee_pau.limits.toml"
 design = "design.json"
 
+# about 100,000 cells after the tree
+patience = 4
+
 [files]
 synth = "build/chiemsee_pau/synth.v"
 odb = "build/chiemsee_pau/final.odb"
@@ -31,18 +34,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+# bank 2 queue storage
+[[retimed]]
+registers = ["force_bank[2].queue.entries"]
+reason = "Yosys widens this bank's queue storage from four words of 536 bits to two of 1,072, which renames its flops across rows"
+
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own three-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take scan data through their scan muxes"
 
 # register port handshake
 [[crossing]]
