@@ -56,7 +56,8 @@ check_constraints = for mode in flow func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	done
 
-.PHONY: synth floorplan place cts route final image checks early ci-flow function xcheck ci clean path-groups signoff
+.PHONY: synth floorplan place cts route final image checks early ci-flow function xcheck scan-shift \
+	scan-shift-selftest ci clean path-groups signoff
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RUN)/synth.v,\
@@ -108,6 +109,12 @@ path-groups:
 	PATH_GROUPS_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_GROUPS_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/path_groups.tcl
 
+# hand-off views of the routed block, with sign-off's parasitics when it has run
+.PHONY: views
+views:
+	python3 scripts/views.py --odb $(RUN)/final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
+		--chains $(RUN)/scan_chains.txt --out $(RUN)/views
+
 # the block from a clean checkout to GDS, then sign-off and the project's own checks
 # every step runs even after a failure, and the target fails if any of them did
 signoff:
@@ -126,6 +133,14 @@ function:
 # four-state reset simulation in Icarus
 xcheck:
 	python3 scripts/reset_xcheck.py
+
+# shift simulation of every scan chain in the final netlist
+scan-shift: final
+	python3 scripts/scan_shift.py $(RUN)/final.odb $(RUN)/scan_chains.txt
+
+# the same on damaged copies of the chain file and the netlist, each of which must fail
+scan-shift-selftest: final
+	python3 scripts/scan_shift.py --self-test $(RUN)/final.odb $(RUN)/scan_chains.txt
 
 # the test command of continuous integration
 ci: function xcheck

@@ -8,18 +8,37 @@ specified in the Chiemsee-PAU interface document.
 Views
 -----
 
-The Makefile builds these views from the routed design.
+The GDS is written by the flow (build/chiemsee_pau/final.gds), and ``make views`` writes the other
+views from the routed database into build/chiemsee_pau/views/.
 
-=================  ===================================================================
-view               contents
-=================  ===================================================================
-GDS                layout of the block
-LEF                abstract with outline, pins, obstructions and the keep-out
-Liberty            timing model of the block at the SS and FF corners
-netlist            scan-inserted netlist, with the order of the 16 scan chains
-SPEF               parasitics of the routed block
-SDC                constraints of the func and shift modes
-=================  ===================================================================
+======================  =============================================================================
+file                    contents
+======================  =============================================================================
+chiemsee_pau.lef        abstract with the outline, the signal pins, the supply pins on the M9 straps,
+                        and obstructions over the whole outline on M1 to M8, the keep-out included
+chiemsee_pau_SS.lib     timing model of the func mode at SS
+chiemsee_pau_TT.lib     timing model of the func mode at TT
+chiemsee_pau_FF.lib     timing model of the func mode at FF
+chiemsee_pau.v          scan-inserted netlist without the cells that have no signal pin (taps,
+                        fillers, decaps)
+chiemsee_pau.pg.v       netlist of every cell, with the supply connections
+scan_chains.txt         order of the 16 scan chains
+chiemsee_pau.spef       parasitics of the routed block, for every corner
+chiemsee_pau_func.sdc   constraints of the func mode
+chiemsee_pau_shift.sdc  constraints of the shift mode
+======================  =============================================================================
+
+Each timing model is written in a session of its own, from the corner's Liberty files, its
+parasitics and the func constraints with scan held off. The SDC's driving cells are left out,
+because the model would add the clock port's driver to every arc. The arcs carry no derate and no
+clock uncertainty either, so the chip applies its own drivers, derates and uncertainty to the block
+as to any cell. No model of the shift mode is written.
+
+The parasitics are sign-off's extraction when it has run, and else the script extracts them with
+the kit's rules. The kit has one set of rules, so one file serves every corner, and a file for
+each corner is written only if sign-off's corners differ. The SDC files are copies of the
+constraints as they are, and they source the sdc.tcl of the sign-off installation, which sets the
+port budgets against the mean clock arrival.
 
 Rules
 -----
