@@ -56,7 +56,7 @@ check_constraints = for mode in flow func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	done
 
-.PHONY: synth floorplan place cts route final image checks early ci-flow function xcheck scan-shift \
+.PHONY: synth floorplan place cts route final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups signoff
 
 synth:
@@ -122,6 +122,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 || status=1; \
 	$(MAKE) path-groups NUM_CORES=8 || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
@@ -150,6 +151,12 @@ ci: function xcheck
 image: place
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/save_image.tcl
+
+# layout picture of the routed design, with its clock wiring
+image-routed:
+	mkdir -p runs
+	IMAGE_ODB=$(RUN)/final.odb IMAGE_PNG=runs/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/save_image.tcl
 
 clean:
 	rm -rf $(WORK)/*/asap7/$(DESIGN)/$(FLOW_VARIANT) $(RUN)

@@ -63,6 +63,15 @@ The chip must meet these rules:
 - the chip grid connects to the supply pins on M9, and its drop to those pins is budgeted on top
   of the block's 3 %.
 
+Timing
+------
+
+The block is flat. Its netlist holds standard cells and the ten memory macros and no hardened
+partition, so it is timed and signed off as one design, and timing across a hierarchy of blocks
+(flat timing of a parent with its partitions' netlists) does not apply inside it. At the chip the
+block is timed from its Liberty models or, flat, from its netlist and SPEF. Port budgets count
+from the mean clock arrival at the block's registers, and the models carry that latency.
+
 Figures
 -------
 
