@@ -161,7 +161,7 @@ yet in the run table is marked as pending.
      - A third stage was added. The handshake outputs clear from the second stage and the rest
        of the domain from the third, and nothing else loads the first.
      - crossings check of the sign-off run, as the case is structural
-     - open: not yet run, because the check needs the routed design
+     - covered, passes (the crossings check of run 009 on the routed netlist)
    * - C3
      - BOX_COUNT written during export changed the export walk part way, and beats went missing
        or came from rows that held no total.

@@ -4,3 +4,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells
 004,5098278,place,-2.5,-3.5,,,,31083,81957
 006,e2c24a6,place,25.96,0.0,,,,31914,82833
 007,uncommitted,cts,9.0,0.0,1.4,,,31914,101631
+008,3b3c77a,route,9.2,0.0,4.7,0.00%,4452,31914,107570
+009,3b3c77a,signoff,0.65,0.0,-2.5,0.00%,5775,31914,107570
