@@ -36,6 +36,11 @@ ir          static drop 5.25 % on VDD and 6.18 % on VSS at the east force macros
 ==========  ===========================================================================
 
 The first three come from the unfinished routing. Setup passes with 0.65 ps to spare at SS.
+Run again with these rows in place (19 min), sign-off gave::
+
+    SIGNOFF OPEN chiemsee_pau (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures matched the recorded ones, so the record check passed.
 
 Project scripts on the same database::
 
