@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl floorplan_size.tcl fl
 	scan_swap.tcl macro_placement.tcl check_macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl port_clocks.tcl)
-ROUTE_SCRIPTS =
+ROUTE_SCRIPTS = flow/scripts/route_layers.tcl
 FINAL_SCRIPTS =
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SETTINGS) flow/constraints/chiemsee_pau_func.sdc $(SYNTH_SCRIPTS)
@@ -117,11 +117,12 @@ views:
 
 # the block from a clean checkout to GDS, then sign-off and the project's own checks
 # every step runs even after a failure, and the target fails if any of them did
+SIGNOFF_CORES ?= 8
 signoff:
-	$(MAKE) final checks NUM_CORES=8
+	$(MAKE) final checks NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 || status=1; \
-	$(MAKE) path-groups NUM_CORES=8 || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) path-groups NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \

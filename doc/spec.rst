@@ -584,16 +584,21 @@ where the return paths to the banks below it start.
 Power grid and IR drop
 ----------------------
 
-The standard-cell rails are on M1 and M2, the stripes on M5 and M6, and the top of the grid on
-M8 and M9, with the block's supply pins on M9. Signals are routed on M2 to M7. Over each macro a
-grid of M5 stripes reaches the macro's M4 supply pins.
+The standard-cell rails are on M1 and M2, the stripes on M5 and M6 every 5.4 um, straps on M7
+every 5.4 um, and the top of the grid on M8 and M9 every 10.8 um, with the block's supply pins
+on the M9 straps. Signals are routed on M2 to M7. Over each macro a grid of M5 stripes every
+2.16 um reaches the macro's M4 supply pins and joins the M6 stripes above it.
 
 The static drop on each supply net must stay within 3 % of the supply, which is 21 mV at the
-typical 0.7 V at which power is analysed. The analysis takes 1.5 mW per position bank and 2.5 mW
-per force macro, 23 mW for the ten macros, or 33 mA. The cell power comes from the workload
-run's activity, which has not been analysed yet. In a hierarchy the drops of the levels add. The
-3 % is this block's share, and the chip grid's drop down to the M9 pins must be budgeted by
-chip integration on top of it.
+typical 0.7 V at which power is analysed. The specification takes 1.5 mW per position bank and
+2.5 mW per force macro. Sign-off adds these to each macro's own power at the workload's activity,
+which gives about 8 mW for each force macro, 64 mW for the eight of them. They sit in two rows
+along the east half of the south and north edges, so the grid there must carry about 90 mA into
+a tenth of the core. The M6 stripes are thin (0.288 um) and carry current sideways only from the
+nearest M7 strap. This is why the M7 straps are as close as the M6 stripes.
+
+In a hierarchy the drops of the levels add. The 3 % is this block's share, and the chip grid's
+drop down to the M9 pins must be budgeted by chip integration on top of it.
 
 Timing budgets
 --------------

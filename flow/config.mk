@@ -71,5 +71,9 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # routing
+# detailed routing stops after five iterations (0 to 4) so that a build ends in
+# hours, and what is left stands as router violations for sign-off to report
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export DETAILED_ROUTE_END_ITERATION = 4

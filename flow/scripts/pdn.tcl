@@ -10,10 +10,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# the M7 straps only tie the M6 stripes to the top grid, one pair under each M9 pair
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 2.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# The force macros draw about 8 mW each at sign-off's workload, and the thin M6
+# stripes could not carry that sideways from M7 straps 21.6 um apart (6.2 % drop
+# on VSS). M7 straps every 5.4 um, and M8 and M9 every 10.8 um, bring it to about 1.2 %.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
 # the cut pitches keep the V6 and V8 arrays at the spacing of the DRC deck
 add_pdn_connect -grid core -layers {M1 M2}
