@@ -71,9 +71,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # routing
-# detailed routing stops after five iterations (0 to 4) so that a build ends in
-# hours, and what is left stands as router violations for sign-off to report
+# detailed routing stops after eleven iterations (0 to 10) so that a build ends
+# in hours. in run 010 the first iteration took about 80 minutes and left
+# 18,699 violations, the fifth left 8, and iterations after the fourth took
+# about 2 minutes each; what is left stands as router violations for sign-off
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 10
