@@ -24,8 +24,9 @@ CHECK_SCRIPTS = flow/scripts/check_constraints.tcl flow/scripts/check_supplies.t
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl floorplan_size.tcl floorplan.tcl \
 	scan_swap.tcl macro_placement.tcl check_macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
-CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl port_clocks.tcl)
+CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl clock_leaves.tcl port_clocks.tcl)
 ROUTE_SCRIPTS = flow/scripts/route_layers.tcl
+ECO_SCRIPTS = flow/scripts/eco.tcl
 FINAL_SCRIPTS =
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SETTINGS) flow/constraints/chiemsee_pau_func.sdc $(SYNTH_SCRIPTS)
@@ -33,6 +34,7 @@ FLOORPLAN_INPUTS = $(RUN)/synth.sha256 $(SETTINGS) $(CONSTRAINTS) $(FLOORPLAN_SC
 PLACE_INPUTS = $(RUN)/floorplan.sha256 $(SETTINGS) $(CONSTRAINTS) $(PLACE_SCRIPTS) $(CHECK_SCRIPTS)
 CTS_INPUTS = $(RUN)/place.sha256 $(SETTINGS) $(CTS_SCRIPTS)
 ROUTE_INPUTS = $(RUN)/cts.sha256 $(SETTINGS) $(ROUTE_SCRIPTS)
+ECO_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(ECO_SCRIPTS)
 FINAL_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
 
 # each stamp holds the digest of its stage's inputs, the previous stamp among them, so a
@@ -56,7 +58,7 @@ check_constraints = for mode in flow func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 	done
 
-.PHONY: synth floorplan place cts route final image image-routed checks early ci-flow function xcheck scan-shift \
+.PHONY: synth floorplan place cts route eco final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups signoff
 
 synth:
@@ -85,6 +87,13 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RUN)/routed.odb,\
 		do-route,\
 		cp $(RESULTS)/5_route.odb $(RUN)/routed.odb)
+
+# an ECO round on the routed block (flow/scripts/eco.tcl), not yet part of the flow: it reads
+# the route stage's result (5_3_fillcell.odb) and writes build/chiemsee_pau/eco.odb
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(RUN)/eco.odb,\
+		run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(abspath $(RUN)/eco.txt),\
+		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cat $(RUN)/eco.txt)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RUN)/final.gds,\

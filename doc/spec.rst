@@ -597,6 +597,9 @@ along the east half of the south and north edges, so the grid there must carry a
 a tenth of the core. The M6 stripes are thin (0.288 um) and carry current sideways only from the
 nearest M7 strap. This is why the M7 straps are as close as the M6 stripes.
 
+In run 011 sign-off counted 72.8 mW for the ten macros together, and its static drop analysis
+gave 1.21 % (8.5 mV) as the worst drop.
+
 In a hierarchy the drops of the levels add. The 3 % is this block's share, and the chip grid's
 drop down to the M9 pins must be budgeted by chip integration on top of it.
 

@@ -79,3 +79,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# ECO round on the routed block (flow/scripts/eco.tcl), on extracted wires.
+# the 5 ps hold margin of the earlier stages stands for the top's flat timing;
+# on extracted wires less is kept, so that the round buffers only what misses.
+export ECO_HOLD_MARGIN = 2
+export ECO_SETUP_MARGIN = 0

@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC_FILE)
 estimate_parasitics -placement
 
+# register clock pins far from their leaf buffer
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # register clock arrivals
 set registers {}
 foreach pin [all_registers -clock_pins] {
