@@ -16,7 +16,8 @@ placement           14:48     global 6:59, resize 3:00, detailed 4:49
 clock tree          12:27     worst setup +10.3 ps, hold +4.8 ps (placement parasitics)
 global route        18:43     no overflow, M2 57 % and M7 4 % used; 812 hold buffers;
                               worst setup -18.13 ps
-detailed route      2:01:37   markers after each iteration: 18,699, 2,829, 1,861, 45, 8
+detailed route      2:01:37   markers at the end of each iteration's progress lines:
+                              18,699, 2,829, 1,861, 45, 8
 fill, GDS, report   ~7:30
 ==================  ========  ==========================================================
 
@@ -25,7 +26,9 @@ gates ``match_queue.head_buffer`` (79 sinks). It starts at ``match_queue.head_ma
 a clock gate of its own, whose clock arrives at 381 ps while the gate's clock arrives at 202 ps,
 and passes about 27 levels of logic. With placement parasitics the same path had +21.9 ps.
 
-Of the 8 router markers after iteration 4: one M2 end-of-line spacing, three M2 and one M3
+The progress lines count before each iteration's last check: in run 011, which repeated this
+run's first iterations, the first iteration's lines ended at 18,699 and its count after the
+check was 31,655. Of the 8 router markers after iteration 4: one M2 end-of-line spacing, three M2 and one M3
 end-of-line keep-out, one M3 spacing and two found by the recheck.
 
 Sign-off items read from the log before the end (``signoff run signoff/chiemsee_pau.toml -j 12``):

@@ -17,8 +17,8 @@ placement           19:56     global 8:28, resize 4:28, detailed 6:39
 clock tree          15:22     worst setup +10.3 ps, hold +4.8 ps (placement parasitics)
 global route        25:31     no overflow; 812 hold buffers; worst setup -18.13 ps, at the
                               enable of the clock gate _138869_ (as in run 010)
-detailed route      2:43:24   violations after each iteration: 31,655, 3,752, then 61 after
-                              the third, 8, 8 and 0 after the sixth
+detailed route      2:43:24   violations after iterations 0 to 6: 31,655, 3,752, 2,395, 61,
+                              8, 8 and 0; the router then stopped
 fill, GDS, report   9:04
 total               3:58:41   to GDS, besides the constraint checks between stages
 ==================  ========  ==========================================================
