@@ -24,7 +24,7 @@ CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 CHECK_SCRIPTS = flow/scripts/check_constraints.tcl flow/scripts/check_supplies.tcl
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl floorplan_size.tcl floorplan.tcl \
 	scan_swap.tcl macro_placement.tcl check_macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_file.tcl flow/scripts/place_repair.tcl
+PLACE_SCRIPTS = flow/scripts/place_fanout.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_file.tcl flow/scripts/place_repair.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl clock_leaves.tcl port_clocks.tcl \
 	scan_leaves.tcl scan_chain_file.tcl)
 ROUTE_SCRIPTS = flow/scripts/route_layers.tcl flow/scripts/global_route_post.tcl
@@ -37,7 +37,7 @@ PLACE_INPUTS = $(RUN)/floorplan.sha256 $(SETTINGS) $(CONSTRAINTS) $(PLACE_SCRIPT
 CTS_INPUTS = $(RUN)/place.sha256 $(SETTINGS) $(CTS_SCRIPTS)
 ROUTE_INPUTS = $(RUN)/cts.sha256 $(SETTINGS) $(ROUTE_SCRIPTS)
 ECO_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(ECO_SCRIPTS)
-FINAL_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
+FINAL_INPUTS = $(RUN)/eco.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
 
 # each stamp holds the digest of its stage's inputs, the previous stamp among them, so a
 # stage is redone when their content changes and not when their dates do
@@ -91,15 +91,15 @@ route: cts
 		do-route,\
 		cp $(RESULTS)/5_route.odb $(RUN)/routed.odb)
 
-# an ECO round on the routed block (flow/scripts/eco.tcl), outside the chain: it reads the route
-# stage's result (5_3_fillcell.odb) and writes build/chiemsee_pau/eco.odb. its detailed route did
-# not converge in run 012
+# the ECO round on the routed block (flow/scripts/eco.tcl) reads the route stage's result
+# (5_3_fillcell.odb), and its own result takes the place of 5_route.odb for the final stage
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RUN)/eco.odb,\
 		run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(abspath $(RUN)/eco.txt),\
-		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cat $(RUN)/eco.txt)
+		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && cat $(RUN)/eco.txt)
 
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RUN)/final.gds,\
 		do-finish do-gds,\
 		cp $(RESULTS)/6_final.odb $(RUN)/final.odb && cp $(RESULTS)/6_final.gds $(RUN)/final.gds)

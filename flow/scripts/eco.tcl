@@ -91,6 +91,9 @@ repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
+# slew once more, after the last hold repair
+repair_design_helper
+
 # legalize: cells that were there and kept their master stay put
 set held {}
 foreach inst [$block getInsts] {
