@@ -187,20 +187,43 @@ note [format "cells: %d new, %d resized or moved, %d removed, %d neighbours; %d 
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# guides only on the nets to route again
-# the database keeps the route stage's guides of every net, and with them the
-# detailed router took up every net of the block again: in run 012 it reported
-# 999,036 violations at 40 % of its first iteration. a net without guides
-# keeps its wires as they are.
-set cleared 0
+# the other nets' wires held as special wires
+# the detailed router reads a routed net's wires as its starting point and
+# reroutes it. on run 012's block that gave about one violation for each of
+# its 999,614 vias in the first iteration, with or without the other nets'
+# guides. each net that keeps its wires is made special for the route, with
+# its shapes copied as special wires, so that the router takes them as fixed,
+# and is turned back after it. its own wire is not touched.
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held_nets {}
+set held_shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  if {[llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  $net clearGuides
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWirePathItr_begin $path_iterator [$net getWire]
+  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] FILLWIRE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] FILLWIRE
+      }
+      incr held_shapes
+    }
   }
+  $net setSpecial
+  lappend held_nets $net
 }
-note "guides cleared on $cleared nets that keep their wires"
+note "held as special wires: [llength $held_nets] nets, $held_shapes shapes"
 
 # detailed routing as the flow's route stage does it
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
@@ -211,6 +234,17 @@ while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route {*}$arguments
   incr antenna_rounds
+}
+
+# the held nets back to ordinary nets with their own wires
+foreach net $held_nets {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 981 "[$net getName] lost its wires in the ECO round"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
