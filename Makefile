@@ -53,12 +53,15 @@ define stage
 endef
 
 # constraints in the flow's own view of func, in signoff's view of func and in shift
+# the three sessions run side by side, and the check fails if any of them does
 # arguments: database, log name
-check_constraints = for mode in flow func shift; do \
+check_constraints = (pids=""; for mode in flow func shift; do \
 	sdc=$$mode; test $$mode != flow || sdc=func; \
 	CHECK_ODB=$(abspath $(1)) CHECK_MODE=$$mode CHECK_SDC=$(abspath flow/constraints)/$(DESIGN)_$$sdc.sdc \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=$(2)_$$mode \
+	> $(WORK)/$(2)_$$mode.out 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in flow func shift; do cat $(WORK)/$(2)_$$mode.out; done; test $$status = 0)
 
 .PHONY: synth floorplan place cts route eco final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups clock-tree-report signoff

@@ -72,3 +72,42 @@ dict for {clock pairs} $arrivals {
       $low $mean $high [expr {$high - $low}]]
   }
 }
+
+# reach of the leaf nets on the routed block
+# the tree's leaf repair moves a register more than 40 um from its leaf buffer
+# to a nearer leaf or gives it a buffer of its own
+# it does not depend on the corner, so it is given once
+if {$corner eq "SS"} {
+  set reach 40
+  set farthest 0
+  set beyond {}
+  set pins 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[$inst isBlock] || $net eq "NULL"} continue
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      fail "no driver of the clock pin [get_full_name $pin]"
+    }
+    set box [$inst getBBox]
+    set driver_box [$driver getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2) \
+      + abs(([$box yMin] + [$box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2)}]]
+    incr pins
+    if {$distance > $farthest} {
+      set farthest $distance
+    }
+    if {$distance > $reach} {
+      lappend beyond [format "%s %.1f um from %s" [$inst getName] $distance [$driver getName]]
+    }
+  }
+  puts [format "leaf reach %-3s %d register clock pins, farthest %.1f um from its driver, %d beyond %d um %s" \
+    $corner $pins $farthest [llength $beyond] $reach [lrange $beyond 0 4]]
+}
