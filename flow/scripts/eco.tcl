@@ -187,6 +187,17 @@ note [format "cells: %d new, %d resized or moved, %d removed, %d neighbours; %d 
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# access points of every pin, the new cells' among them, as the route stage
+# computes them before global routing. the router then reuses them: in run 013
+# the round's own pin access led to a crash in the router's write-back of the
+# access points (odb::dbITerm::setAccessPoint) after its last iteration.
+set pin_access_args {}
+append_env_var pin_access_args dbProcessNode -db_process_node 1
+append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$pin_access_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # the other nets' wires held as special wires
 # the detailed router reads a routed net's wires as its starting point and
 # reroutes it. on run 012's block that gave about one violation for each of
@@ -226,12 +237,13 @@ foreach net [$block getNets] {
 note "held as special wires: [llength $held_nets] nets, $held_shapes shapes"
 
 # detailed routing as the flow's route stage does it
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -no_pin_access \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$arguments
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
+  pin_access {*}$pin_access_args
   detailed_route {*}$arguments
   incr antenna_rounds
 }
