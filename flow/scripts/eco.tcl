@@ -187,15 +187,7 @@ note [format "cells: %d new, %d resized or moved, %d removed, %d neighbours; %d 
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# access points of every pin, the new cells' among them, as the route stage
-# computes them before global routing. the router then reuses them: in run 013
-# the round's own pin access led to a crash in the router's write-back of the
-# access points (odb::dbITerm::setAccessPoint) after its last iteration.
-set pin_access_args {}
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$pin_access_args
+# the edited block before its detailed route
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # the other nets' wires held as special wires
@@ -204,7 +196,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 # its 999,614 vias in the first iteration, with or without the other nets'
 # guides. each net that keeps its wires is made special for the route, with
 # its shapes copied as special wires, so that the router takes them as fixed,
-# and is turned back after it. its own wire is not touched.
+# and is turned back after it. its own wire is not touched. its pins' access
+# points are cleared: with them in place, the router of run 013 converged and
+# then crashed while it wrote the access points back (odb::dbITerm::setAccessPoint),
+# and reusing them for every net (-no_pin_access) gave 918,220 violations at 60 %
+# of the first iteration.
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -231,19 +227,21 @@ foreach net [$block getNets] {
       incr held_shapes
     }
   }
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
   $net setSpecial
   lappend held_nets $net
 }
 note "held as special wires: [llength $held_nets] nets, $held_shapes shapes"
 
 # detailed routing as the flow's route stage does it
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -no_pin_access \
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$arguments
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  pin_access {*}$pin_access_args
   detailed_route {*}$arguments
   incr antenna_rounds
 }
