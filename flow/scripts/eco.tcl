@@ -196,11 +196,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 # its 999,614 vias in the first iteration, with or without the other nets'
 # guides. each net that keeps its wires is made special for the route, with
 # its shapes copied as special wires, so that the router takes them as fixed,
-# and is turned back after it. its own wire is not touched. its pins' access
-# points are cleared: with them in place, the router of run 013 converged and
-# then crashed while it wrote the access points back (odb::dbITerm::setAccessPoint),
-# and reusing them for every net (-no_pin_access) gave 918,220 violations at 60 %
-# of the first iteration.
+# and is turned back after it. its own wire is detached for the route, since
+# the router's write-back destroyed the wires of the special nets in run 013,
+# and attached again after it. its pins' access points are cleared: with them
+# in place, the router of run 013 converged and then crashed while it wrote the
+# access points back (odb::dbITerm::setAccessPoint), and reusing them for every
+# net (-no_pin_access) gave 918,220 violations at 60 % of the first iteration.
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -230,10 +231,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     $iterm clearPrefAccessPoints
   }
+  set wire [$net getWire]
+  $wire detach
   $net setSpecial
-  lappend held_nets $net
+  lappend held_nets $net $wire
 }
-note "held as special wires: [llength $held_nets] nets, $held_shapes shapes"
+note "held as special wires: [expr {[llength $held_nets] / 2}] nets, $held_shapes shapes"
 
 # detailed routing as the flow's route stage does it
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
@@ -247,13 +250,17 @@ while {[check_antennas] && $antenna_rounds < 3} {
 }
 
 # the held nets back to ordinary nets with their own wires
-foreach net $held_nets {
+foreach {net wire} $held_nets {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 981 "[$net getName] was routed while it was held"
+  }
+  $wire attach $net
   if {[$net getWire] eq "NULL"} {
-    utl::error FLW 981 "[$net getName] lost its wires in the ECO round"
+    utl::error FLW 982 "[$net getName] lost its wires in the ECO round"
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
