@@ -57,28 +57,37 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 156.600 um, 1.198 wide to 1 tall with a 1.08 um margin, within the outline bound of the limits.
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
-Open, by class:
+Open, by class. The figures of sign-off are run 012's. Run 013 (`runs/`) built the block again
+from a clean clone with the changes that follow from them, and routed it without a marker, but
+its ECO round has not yet written a block, so sign-off has not run on it.
 
-- Hold: one scan link from the match queue to force bank 3 misses by 1.3 ps at SS, 0.6 ps at TT
-  and 4.0 ps at FF (five endpoints at FF), in both modes. Its capture clock comes 46 ps after its
-  launch clock, across two gated branches. On estimated wires the flow read at least its 5 ps
-  margin on it, so the link has no hold buffer. The scan_in miss of run 011 is gone.
-- Slew: about 106 pins exceed 320 ps, most of them the 109 loads of one BUFx10 within 14 x 12 um
-  (369 ps at SS, 387 ps at FF). The slew repair at 80 % of the limit passed this net on estimated
-  wires, and no fanout limit splits it.
-- ECO: the round on the extracted block (`make eco`) finds both classes, but its detailed route
-  took up every net of the block (run 012) and is out of the chain. It now clears the guides of
-  the nets that keep their wires. That version reached 10 % of its first iteration with no
-  violation and was stopped for the sign-off runs, so it is not yet proven.
+- Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
+  0.6 ps at TT and 4.0 ps at FF (five endpoints at FF), in both modes, across two gated branches
+  whose clocks differ by 46 ps. Compared endpoint by endpoint at FF, the flow's hold and
+  sign-off's agree at the median, but 1 % of the endpoints near the margin read 2.4 ps worse at
+  sign-off and the worst 25.6 ps, so no margin on estimated wires covers them. The tree and route
+  stages now keep 1 ps, and the ECO round on the extracted block repairs the rest. With the chains
+  ordered leaf by leaf after the tree, run 013 took 2,791 hold buffers instead of 9,601, and its
+  extracted block misses hold at 257 endpoints (worst -16.1 ps) before the ECO round.
+- Slew: in run 012 about 106 pins exceed 320 ps, most of them the 109 loads of one BUFx10
+  (369 ps at SS, 387 ps at FF, since the loads' input capacitance rises with the corner). The
+  placement repair now splits nets of more than 32 loads, and run 013's extracted block has no
+  pin over the limit.
+- ECO: the round is in the chain between route and final. It holds the wires of the nets that
+  it leaves alone as special wires while it routes the ones that it changed. In run 013 that
+  route converged to 0 violations in 43 to 59 min, but the first attempt crashed in the router's
+  write-back of the access points and the third found the held nets' wires destroyed by it. The
+  round now detaches those wires for the route (commit f796dfe); that attempt was running when
+  this was written.
 - Clock tree: the register skew of core_clk is 105 ps at SS (80 ps at TT, 65 ps at FF, `make
-  clock-tree-report`), against the 100 ps that the clocking plan aims at. The chains are ordered leaf by leaf after the tree from the commit after run 012
-  (`flow/scripts/scan_leaves.tcl`). On run 012's placement it took the links across leaves from
-  18,435 to 4,526 and, with a 1 ps margin, the hold buffers from 9,601 to 2,167, but it has not
-  been routed. The hold margin stays at 5 ps until the ECO round repairs what the extracted
-  block still misses. The clock gates are not yet cloned beside their registers.
-- Flow: detailed routing took 2 h 36 min; its first iteration left 28,606 violations, most of
-  them end-of-line and recheck markers on M2 and M3. CI takes 23 min, over its 20-minute aim.
-- Size: 75,350 cells after synthesis and 92,972 after the tree and hold repair, against the
+  clock-tree-report`), against the 100 ps that the clocking plan aims at. No register clock pin
+  lies beyond the plan's 40 um from its leaf buffer on run 012's routed block (farthest 37.4 um).
+  The clock gates are not yet cloned beside their registers.
+- Flow: detailed routing took 1 h 54 min in run 013 (2 h 36 min in run 012); its first iteration
+  left 29,351 violations, most of them end-of-line and recheck markers on M2 and M3. CI took
+  23 min at commit 03af72f, over its 20-minute aim, and has not been timed since.
+- Size: 75,350 cells after synthesis and 92,972 after the tree and hold repair (83,475 in run
+  013), against the
   planned 50,000 (the specification, section Size, corrects the plan unit by unit).
 - Mutants: the bars pass, with two survivors listed in `tb/README.rst`.
 
@@ -86,10 +95,9 @@ Open, by class:
 
 | command | what it does |
 |---|---|
-| `make signoff` | the whole block from a clean checkout to GDS, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
+| `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make synth floorplan place cts route final` | the flow stages, into `build/chiemsee_pau/` |
-| `make eco` | an ECO round on the routed block (`flow/scripts/eco.tcl`), outside the chain until its detailed route converges |
+| `make synth floorplan place cts route eco final` | the flow stages, into `build/chiemsee_pau/`; `eco` is the ECO round on the extracted routed block (`flow/scripts/eco.tcl`), whose block the final stage streams |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make path-groups` | the path-group report on the routed design with sign-off's parasitics; `make path-groups-selftest` shows it failing on bad inputs |
@@ -103,7 +111,11 @@ Open, by class:
 the four-state reset simulation beside the flow through placement with its target checks, the
 path groups and `signoff run --early`. From a clean clone of commit 03af72f, with an empty
 build folder, it passed in 23 min 18 s (1,398 s), against 30 minutes when the two ran one after
-the other (commit 6a69eb1). That is still over the 20-minute aim, and placement is the long part.
+the other (commit 6a69eb1). That is still over the 20-minute aim. The function checks alone take
+4 min (242 s at commit a30e9ca), so the flow is the long part: in run 013 synthesis, floorplan
+and placement took 21 min 30 s at 10 threads, constraint checks included. Those checks now run
+their three modes side by side (about 34 s instead of 90 s, twice in CI), and CI has not been
+timed again since.
 
 `build/` is created by the flow and is not part of the repository. A stage is rebuilt when the
 content of its inputs changes.
