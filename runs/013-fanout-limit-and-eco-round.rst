@@ -153,8 +153,23 @@ fault::
 
 but the router's write-back had destroyed the wires of the held nets, which the round's own
 check caught before anything was written. The fourth attempt (commit f796dfe) detaches each
-held net's wire from its net for the route and attaches it again afterwards. It started at
-03:07 in the same build, and its result is not part of this record.
+held net's wire from its net for the route and attaches it again afterwards. It ran from 03:07
+to 03:59 at 14 threads (detailed route 44 min) and wrote its block::
+
+    [INFO RSZ-0034] Found 34 slew violations.
+    [INFO RSZ-0038] Inserted 43 buffers in 31 nets.
+    [INFO RSZ-0046] Found 635 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 538 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0980] after   setup     -9.7 ps  hold   -5.7 ps  hold misses 36  slew misses 0  capacitance misses 0
+
+The held wires came back on every net, and the changed nets routed clean. The round's repair
+saw no setup miss on its estimate of the new wires, yet once routed and extracted setup reads
+-9.7 ps, and hold still misses at 36 endpoints by up to 5.7 ps. The 581 new cells made 21,762
+nets to route again, 16,707 cells of them only because they lie within 1 um of an edited cell,
+and those nets were routed around the held wires rather than as before.
 
 =================================  =======================  ========================
 figure                             run 012                  run 013 (before the ECO)
@@ -173,9 +188,9 @@ setup, extracted (ECO)             +3.2 ps                  +6.5 ps
 Not done
 --------
 
-No ECO attempt wrote a block, so neither the final stage nor sign-off ran on this run, and
-run 012 stays the last signed-off state. Without the round, this run's block misses hold at
-257 endpoints on extracted wires, which is worse than run 012. The clock gates are not cloned
+Sign-off on the final block of the fourth ECO attempt was running when this was written, and
+run 012 stays the last signed-off state. A second ECO round, on the 36 hold misses and the
+setup that the first one left, was not tried. The clock gates are not cloned
 beside their registers. The markers of the router's first iteration were not kept, so where
 they lie was not read. CI was not timed again. The per-endpoint comparison of hold was made
 with scripts outside the repository, on run 012's databases and sign-off's sta.tsv of func at

@@ -58,8 +58,8 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
 Open, by class. The figures of sign-off are run 012's. Run 013 (`runs/`) built the block again
-from a clean clone with the changes that follow from them, and routed it without a marker, but
-its ECO round has not yet written a block, so sign-off has not run on it.
+from a clean clone with the changes that follow from them, routed it without a marker and ran
+its ECO round; sign-off on its final block was running when this was written.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
   0.6 ps at TT and 4.0 ps at FF (five endpoints at FF), in both modes, across two gated branches
@@ -76,9 +76,11 @@ its ECO round has not yet written a block, so sign-off has not run on it.
 - ECO: the round is in the chain between route and final. It holds the wires of the nets that
   it leaves alone as special wires while it routes the ones that it changed. In run 013 that
   route converged to 0 violations in 43 to 59 min, but the first attempt crashed in the router's
-  write-back of the access points and the third found the held nets' wires destroyed by it. The
-  round now detaches those wires for the route (commit f796dfe); that attempt was running when
-  this was written.
+  write-back of the access points and the third found the held nets' wires destroyed by it. With
+  those wires detached for the route (commit f796dfe), the fourth attempt wrote its block: no
+  router violation, every held wire back, but on its own extraction setup reads -9.7 ps and hold
+  still misses at 36 endpoints (worst -5.7 ps), because 21,762 nets, most of them neighbours of
+  the 581 new cells, were routed again around the held wires.
 - Clock tree: the register skew of core_clk is 105 ps at SS (80 ps at TT, 65 ps at FF, `make
   clock-tree-report`), against the 100 ps that the clocking plan aims at. No register clock pin
   lies beyond the plan's 40 um from its leaf buffer on run 012's routed block (farthest 37.4 um).
