@@ -185,12 +185,87 @@ hold misses, extracted (ECO)       9 (worst -5.7 ps)        257 (worst -16.1 ps)
 setup, extracted (ECO)             +3.2 ps                  +6.5 ps
 =================================  =======================  ========================
 
+Sign-off
+--------
+
+``make signoff`` went on to the final stage (fill, report and GDS, 6 min), the target checks and
+``signoff run signoff/chiemsee_pau.toml -j 14`` (21 min)::
+
+    SIGNOFF FAIL chiemsee_pau (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Electrical failed only on the slew rows of run 012, under which nothing fails any more: no pin
+of the block exceeds the slew limit at any corner, so the fanout limit closed that class. Hold
+at SS and TT passes in both modes. What fails::
+
+    fail setup/func/SS: -0.022983 ns (at least 0), ret0_data[141] to return0.base_fy[7]$_SDFF_PN0_/D; 18 of 42542 endpoints miss, by 0.3715 ns in all
+    fail hold/func/FF: -0.005334 ns (at least 0), return1.combine_fx[15]$_DFF_P_/QN to force_bank[1].queue.entries[3][417]$_DFF_P_/D; 36 of 42506 endpoints miss, by 0.05287 ns in all
+    fail rules/Min_Area/M2: 18788 in .../routing/violations.txt: _000033_ at 31.077 35.991 um, ...
+    fail rules/Corner_Spacing/M3: 4928 in .../routing/violations.txt: _000001_ and _000031_ at 47.259 4.023 um, ...
+    fail rule/V1.M2.EN.2: 20531 of 'enclosure of V1 by M2 on one side : 5nm' at (122.23, 38.53) in chiemsee_pau, ...
+    fail gds/wires: 157 wires, vias or pins of the database are missing from the GDS: on M2 at 108.876 15.075 um, ...
+
+The round had measured hold at the same 36 endpoints (-5.7 ps) after its route, and setup at
+-9.7 ps, 13 ps better than sign-off reads it. The
+routing, DRC and LVS misses are new: run 012's block and this run's route stage had none. They
+lie all over the die and on nets that the round did not route (minimum area on M2 across the
+block, V1 enclosures mostly in its south-east quarter), so the held nets came back short of
+shapes, although each got its own wire object back. The router's own check had passed, and
+during the route those nets were special wires made from the shapes that the wire iterator
+gives. Which shapes were lost was not traced, but one lead was found. The round extracts the
+block in place, and OpenRCX orders every net's wire as it does so: on this run's routed block,
+extract_parasitics turned _000033_, a held net with minimum-area markers, from an unordered wire
+of 97 shapes into an ordered one of 100, its segments split in two where they meet::
+
+    before: 97 ordered 0 75 ordered 0
+    after: 100 ordered 1 78 ordered 1
+
+The round therefore copied ordered wires into the special wires and wrote ordered wires back,
+for every net of the block. Whether the ordering is what loses the shapes that sign-off misses
+was not shown. Extracting a copy of the block, and reading its SPEF into the round, would keep
+the wires as the router wrote them. The list in signoff/pending was rewritten from this
+run: the stale hold and slew rows removed, and a row for each failing item.
+
+The path groups on the routed block with sign-off's parasitics::
+
+    stall      slow   setup       368.6       211  sequencer.pair[3]$_SDFFE_PP0P_/D
+    stall      fast   hold         32.5       211  position_bank[1].ram.memory/ce_in
+    broadcast  slow   setup       525.2       656  lane[0].filter.operand_kind[1]$_DFF_P_/D
+    broadcast  fast   hold          3.2       656  lane[2].filter.operand_record[4]$_DFF_P_/D
+    PATH GROUPS PASS
+
+The clock tree report (insertion delay of the register clock pins, in ps)::
+
+    core_clk SS     register   20689      349.6      383.7      423.1      73.5
+    core_clk TT     register   20689      259.5      284.9      313.6      54.1
+    core_clk FF     register   20689      207.4      229.5      253.9      46.5
+    leaf reach SS  20811 register clock pins, farthest 39.9 um from its driver, 0 beyond 40 um
+
+The register skew of core_clk is 73.5 ps at SS (105.2 ps in run 012), within the 100 ps that the
+clocking plan aims at, and no register lies beyond the plan's 40 um from its leaf buffer.
+
+==========================  ================  ====================
+figure (sign-off)           run 012           run 013
+==========================  ================  ====================
+setup, SS (ps)              +21.0             -23.0 (18 endpoints)
+hold, worst (ps)            -4.0 (FF, 5)      -5.3 (FF, 36)
+hold at SS and TT           -1.3, -0.6        +8.9, +2.2
+slew misses, SS             106               0
+routing, DRC, LVS           pass              fail (ECO round)
+placed cells                92,972            84,056
+wire (um)                   652,656           705,873
+power (mW)                  92.2              92.1
+static drop                 1.16 %            1.16 %
+clock skew, SS (ps)         105.2             73.5
+==========================  ================  ====================
+
 Not done
 --------
 
-Sign-off on the final block of the fourth ECO attempt was running when this was written, and
-run 012 stays the last signed-off state. A second ECO round, on the 36 hold misses and the
-setup that the first one left, was not tried. The clock gates are not cloned
+Run 012's block stays the best routed database: it passes routing, DRC and LVS. The lost
+shapes of the held nets were not traced, and a second ECO round, on the 36 hold misses and the
+setup that the first one left, was not tried. Nor was the other course, the round's changes
+routed with every other net's wire destroyed and its guides kept, which takes about as long as
+the route stage. The clock gates are not cloned
 beside their registers. The markers of the router's first iteration were not kept, so where
 they lie was not read. CI was not timed again. The per-endpoint comparison of hold was made
 with scripts outside the repository, on run 012's databases and sign-off's sta.tsv of func at

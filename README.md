@@ -10,11 +10,12 @@ with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own hoo
 
 ![routed layout, cell density and clock wiring](runs/chiemsee_pau_routed.png)
 
-The block is **not signed off**. It is built with 8 lanes, routed without a marker and streamed
-to GDS from a clean checkout (run 012). Sign-off is open on hold, missed by up to 4.0 ps on one
-to five scan links, and on data slew at about 106 pins. Routing, DRC, LVS, the static drop and
-every other check pass. Each failing item is a row of `signoff/pending`, and the open items are
-listed under Status below.
+The block is **not signed off**. Its best routed block is run 012's, built with 8 lanes from a
+clean checkout, which passes routing, DRC, LVS and every other check but hold, missed by up to
+4.0 ps on one to five scan links, and data slew at about 106 pins. The current flow (run 013)
+clears the slew class and brings the skew within the plan, but its ECO round leaves setup and
+hold misses and breaks routing, DRC and LVS. Each item that fails in run 013 is a row of
+`signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
 
@@ -57,9 +58,12 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 156.600 um, 1.198 wide to 1 tall with a 1.08 um margin, within the outline bound of the limits.
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
-Open, by class. The figures of sign-off are run 012's. Run 013 (`runs/`) built the block again
-from a clean clone with the changes that follow from them, routed it without a marker and ran
-its ECO round; sign-off on its final block was running when this was written.
+Open, by class. The table gives run 012's figures, whose block is still the best routed one.
+Run 013 (`runs/`) built the block again from a clean clone with the changes that follow from
+them, routed it without a marker and ran its ECO round. Sign-off on its final block
+(commit f796dfe) gave SIGNOFF FAIL: slew passes everywhere and the register skew is 73.5 ps at SS,
+but setup misses by 23.0 ps at SS on 18 endpoints, hold by 5.3 ps at FF on 36, and the ECO
+round's route left routing, DRC and LVS failures. Each is a row of `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
   0.6 ps at TT and 4.0 ps at FF (five endpoints at FF), in both modes, across two gated branches
@@ -71,19 +75,21 @@ its ECO round; sign-off on its final block was running when this was written.
   extracted block misses hold at 257 endpoints (worst -16.1 ps) before the ECO round.
 - Slew: in run 012 about 106 pins exceed 320 ps, most of them the 109 loads of one BUFx10
   (369 ps at SS, 387 ps at FF, since the loads' input capacitance rises with the corner). The
-  placement repair now splits nets of more than 32 loads, and run 013's extracted block has no
-  pin over the limit.
+  placement repair now splits nets of more than 32 loads, and in run 013 no pin exceeds the limit
+  at any corner.
 - ECO: the round is in the chain between route and final. It holds the wires of the nets that
   it leaves alone as special wires while it routes the ones that it changed. In run 013 that
   route converged to 0 violations in 43 to 59 min, but the first attempt crashed in the router's
   write-back of the access points and the third found the held nets' wires destroyed by it. With
-  those wires detached for the route (commit f796dfe), the fourth attempt wrote its block: no
-  router violation, every held wire back, but on its own extraction setup reads -9.7 ps and hold
-  still misses at 36 endpoints (worst -5.7 ps), because 21,762 nets, most of them neighbours of
-  the 581 new cells, were routed again around the held wires.
-- Clock tree: the register skew of core_clk is 105 ps at SS (80 ps at TT, 65 ps at FF, `make
-  clock-tree-report`), against the 100 ps that the clocking plan aims at. No register clock pin
-  lies beyond the plan's 40 um from its leaf buffer on run 012's routed block (farthest 37.4 um).
+  those wires detached for the route (commit f796dfe), the fourth attempt wrote its block with
+  no router violation, but sign-off finds the held nets short of shapes all over the die (18,788
+  minimum-area markers on M2, 20,531 V1 enclosures, 157 shapes missing from the GDS), and setup
+  and hold misses from the 21,762 nets, most of them neighbours of the 581 new cells, that were
+  routed again around the held wires. Where the shapes were lost was not traced.
+- Clock tree: the register skew of core_clk was 105 ps at SS in run 012 and is 73.5 ps in run 013
+  (54.1 ps at TT, 46.5 ps at FF, `make clock-tree-report`), within the 100 ps that the clocking
+  plan aims at. No register clock pin lies beyond the plan's 40 um from its leaf buffer (farthest
+  39.9 um in run 013).
   The clock gates are not yet cloned beside their registers.
 - Flow: detailed routing took 1 h 54 min in run 013 (2 h 36 min in run 012); its first iteration
   left 29,351 violations, most of them end-of-line and recheck markers on M2 and M3. CI took
