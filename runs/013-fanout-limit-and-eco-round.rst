@@ -220,9 +220,24 @@ of 97 shapes into an ordered one of 100, its segments split in two where they me
     after: 100 ordered 1 78 ordered 1
 
 The round therefore copied ordered wires into the special wires and wrote ordered wires back,
-for every net of the block. Whether the ordering is what loses the shapes that sign-off misses
-was not shown. Extracting a copy of the block, and reading its SPEF into the round, would keep
-the wires as the router wrote them. The list in signoff/pending was rewritten from this
+for every net of the block. To tell the two apart, sign-off's routing check alone
+(``signoff run ... --only routing``, 6 threads each, side by side) was run on two copies of this
+run's route stage block (5_3_fillcell.odb): one as routed, and one after only
+``extract_parasitics`` in place and ``write_db``::
+
+    as routed:              FAIL  routing  6 of 7 items passed   (only the stale pending row fails)
+    extracted in place:     OPEN  routing  5 of 19 items passed
+        fail rules/Min_Area/M2: 19016 ...
+        fail rules/Corner_Spacing/M3: 5196 ...
+        fail rules/Corner_Spacing/M4: 2962 ...
+
+The block as routed is clean, and extraction in place alone gives the markers of the ECO
+block, with the same nets and places (_000033_ at 31.077 35.991 um, _000010_ and _000018_ at
+46.287 6.957 um). The held wires and the router are not the cause: the round's own extraction
+is. The round now extracts in a session of its own, on the route stage's block before and on
+its written block after, and reads the SPEF (commit after this record). A trial of that session
+on this run's block read the same slacks as the round's in-place extraction (hold -16.1 ps,
+setup +6.5 ps) and left the wires unordered. The round has not run again with it. The list in signoff/pending was rewritten from this
 run: the stale hold and slew rows removed, and a row for each failing item.
 
 The path groups on the routed block with sign-off's parasitics::
@@ -243,6 +258,14 @@ The clock tree report (insertion delay of the register clock pins, in ps)::
 The register skew of core_clk is 73.5 ps at SS (105.2 ps in run 012), within the 100 ps that the
 clocking plan aims at, and no register lies beyond the plan's 40 um from its leaf buffer.
 
+The rest of ``make signoff`` passed on this block, which ended with status 1 because sign-off
+failed::
+
+    views: PASS
+    views read-back: PASS
+    scan_shift: PASS, 16 of 16 chains pass
+    XCHECK PASS
+
 ==========================  ================  ====================
 figure (sign-off)           run 012           run 013
 ==========================  ================  ====================
@@ -261,9 +284,9 @@ clock skew, SS (ps)         105.2             73.5
 Not done
 --------
 
-Run 012's block stays the best routed database: it passes routing, DRC and LVS. The lost
-shapes of the held nets were not traced, and a second ECO round, on the 36 hold misses and the
-setup that the first one left, was not tried. Nor was the other course, the round's changes
+Run 012's block stays the best routed database: it passes routing, DRC and LVS. The ECO round
+with its extraction in a separate session has not run, and a second ECO round, on the 36 hold
+misses and the setup that the first one left, was not tried. Nor was the other course, the round's changes
 routed with every other net's wire destroyed and its guides kept, which takes about as long as
 the route stage. The clock gates are not cloned
 beside their registers. The markers of the router's first iteration were not kept, so where

@@ -20,10 +20,19 @@ proc note {text} {
 }
 
 # parasitics of the routed wires, read for every corner
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# the extraction runs in a session of its own on the written block. in place,
+# OpenRCX orders every net's wire, and in run 013 the route stage's block,
+# extracted and written again, read 19,016 minimum-area markers on M2 at
+# sign-off where the block as routed had none.
+proc extract {odb name} {
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $::env(RESULTS_DIR)/$name.spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
@@ -40,7 +49,7 @@ proc measure {when} {
     || $setup * 1e12 < $::env(ECO_SETUP_MARGIN)}]
 }
 
-extract 5_4_eco_before
+extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 if {![measure before]} {
   note "nothing to repair: the block is written as it came"
   close $summary
@@ -269,9 +278,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-extract 5_4_eco_after
-measure after
-close $summary
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after
+measure after
+close $summary

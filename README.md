@@ -85,7 +85,10 @@ round's route left routing, DRC and LVS failures. Each is a row of `signoff/pend
   no router violation, but sign-off finds the held nets short of shapes all over the die (18,788
   minimum-area markers on M2, 20,531 V1 enclosures, 157 shapes missing from the GDS), and setup
   and hold misses from the 21,762 nets, most of them neighbours of the 581 new cells, that were
-  routed again around the held wires. Where the shapes were lost was not traced.
+  routed again around the held wires. The lost shapes come from the round's extraction in place,
+  which orders every net's wire: the route stage's block, only extracted in place and written,
+  reads the same markers, and as routed none. The round now extracts in a session of its own;
+  it has not run again since.
 - Clock tree: the register skew of core_clk was 105 ps at SS in run 012 and is 73.5 ps in run 013
   (54.1 ps at TT, 46.5 ps at FF, `make clock-tree-report`), within the 100 ps that the clocking
   plan aims at. No register clock pin lies beyond the plan's 40 um from its leaf buffer (farthest
