@@ -313,4 +313,5 @@ and every other check passed:
   of one placement buffer (369 ps at SS, 387 ps at FF).
 
 The worst of each lies inside the block, between registers. The views of run 012 carry these
-misses.
+misses. The later run 013 cleared the slew misses, but its ECO round left a block that fails
+routing, DRC and LVS, so its views are not for hand-off.

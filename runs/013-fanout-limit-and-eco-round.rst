@@ -54,8 +54,9 @@ With sign-off's parasitics at SS::
     _085014_/A2    slew 352.8 ps  wire delay 116.4 ps
 
 The slew at the driver is low and the wire degrades it, so the estimate of the net's routed
-tree is what failed. TT and FF read the loads slower than SS (368 and 387 ps against 369 ps)
-because the input capacitance of the loads rises with the corner: NAND2x1's B pin is 0.955 fF
+tree is what failed. TT reads the loads as slow as SS (368 ps against 369 ps) and FF slower
+(387 ps), although their cells are faster, because the input capacitance of the loads rises
+with the corner: NAND2x1's B pin is 0.955 fF
 at SS, 1.025 fF at TT and 1.130 fF at FF, and 79 of the net's 94 fF are pins. The fanout limit
 now splits such nets before legalization::
 
@@ -85,8 +86,8 @@ detailed route      1:54:30   violations after iterations 0 to 7: 29,351, 3,663,
 ==================  ========  ==========================================================
 
 Against run 012, the block after global route went from 92,972 to 83,475 cells (tap cells
-and macros aside). The hold buffers fell from 9,601 to 2,791, and the fanout limit and the slew repair at global route added about 1,800 buffers.
-Detailed routing took 1 h 54 min instead of 2 h 36 min, and its first iteration 22 min instead
+and macros aside). The hold buffers fell from 9,601 to 2,791, and the fanout limit and the
+slew repair at global route added about 1,800 buffers. Detailed routing took 1 h 54 min instead of 2 h 36 min, and its first iteration 22 min instead
 of 32, with about the same number of violations (29,351 against 28,606), still mostly
 end-of-line and recheck markers on M2 and M3::
 
@@ -127,9 +128,7 @@ written::
      3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
 
 The first trial of the held wires, on run 012's block beside this run, had been stopped at a
-memory limit at 10 % of the first iteration. The round now computes the access points of every
-pin before it makes the held nets special, as the route stage does before global routing, and
-the router reuses them (-no_pin_access). That pin access wrote its points without a fault.
+memory limit at 10 % of the first iteration.
 
 The second attempt (commit 2d7df7b) computed the access points of every pin before the held
 nets were made special, as the route stage does before global routing, and routed with
@@ -167,9 +166,9 @@ to 03:59 at 14 threads (detailed route 44 min) and wrote its block::
 
 The held wires came back on every net, and the changed nets routed clean. The round's repair
 saw no setup miss on its estimate of the new wires, yet once routed and extracted setup reads
--9.7 ps, and hold still misses at 36 endpoints by up to 5.7 ps. The 581 new cells made 21,762
-nets to route again, 16,707 cells of them only because they lie within 1 um of an edited cell,
-and those nets were routed around the held wires rather than as before.
+-9.7 ps, and hold still misses at 36 endpoints by up to 5.7 ps. The 581 new cells and the
+16,707 cells within 1 um of an edited one made 21,762 nets to route again, and those nets were
+routed around the held wires rather than as before.
 
 =================================  =======================  ========================
 figure                             run 012                  run 013 (before the ECO)
@@ -235,9 +234,9 @@ The block as routed is clean, and extraction in place alone gives the markers of
 block, with the same nets and places (_000033_ at 31.077 35.991 um, _000010_ and _000018_ at
 46.287 6.957 um). The held wires and the router are not the cause: the round's own extraction
 is. The round now extracts in a session of its own, on the route stage's block before and on
-its written block after, and reads the SPEF (commit after this record). A trial of that session
-on this run's block read the same slacks as the round's in-place extraction (hold -16.1 ps,
-setup +6.5 ps) and left the wires unordered. The round has not run again with it. The list in signoff/pending was rewritten from this
+its written block after, and reads the SPEF (commit 42ccf1b, with this paragraph). A trial of
+that session on this run's block read the same slacks as the round's in-place extraction (hold
+-16.1 ps, setup +6.5 ps) and left the wires unordered. The round has not run again with it. The list in signoff/pending was rewritten from this
 run: the stale hold and slew rows removed, and a row for each failing item.
 
 The path groups on the routed block with sign-off's parasitics::
