@@ -13,8 +13,8 @@ with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own hoo
 The block is **not signed off**. Its best routed block is run 012's, built with 8 lanes from a
 clean checkout, which passes routing, DRC, LVS and every other check but hold, missed by up to
 4.0 ps on one to five scan links, and data slew at about 106 pins. The current flow (run 013)
-clears the slew class and brings the skew within the plan, but its ECO round leaves setup and
-hold misses and breaks routing, DRC and LVS. Each item that fails in run 013 is a row of
+clears the slew class and brings the skew within the plan, but its ECO round left setup and
+hold misses, and its extraction in place broke routing, DRC and LVS. Each item that fails in run 013 is a row of
 `signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
@@ -63,7 +63,8 @@ Run 013 (`runs/`) built the block again from a clean clone with the changes that
 them, routed it without a marker and ran its ECO round. Sign-off on its final block
 (commit f796dfe) gave SIGNOFF FAIL: slew passes everywhere and the register skew is 73.5 ps at SS,
 but setup misses by 23.0 ps at SS on 18 endpoints, hold by 5.3 ps at FF on 36, and the ECO
-round's route left routing, DRC and LVS failures. Each is a row of `signoff/pending`.
+round's extraction in place left routing, DRC and LVS failures. Each is a row of
+`signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
   0.6 ps at TT and 4.0 ps at FF (five endpoints at FF), in both modes, across two gated branches
@@ -92,11 +93,10 @@ round's route left routing, DRC and LVS failures. Each is a row of `signoff/pend
 - Clock tree: the register skew of core_clk was 105 ps at SS in run 012 and is 73.5 ps in run 013
   (54.1 ps at TT, 46.5 ps at FF, `make clock-tree-report`), within the 100 ps that the clocking
   plan aims at. No register clock pin lies beyond the plan's 40 um from its leaf buffer (farthest
-  39.9 um in run 013).
-  The clock gates are not yet cloned beside their registers.
+  39.9 um in run 013). The clock gates are not yet cloned beside their registers.
 - Flow: detailed routing took 1 h 54 min in run 013 (2 h 36 min in run 012); its first iteration
   left 29,351 violations, most of them end-of-line and recheck markers on M2 and M3. CI took
-  23 min at commit 03af72f, over its 20-minute aim, and has not been timed since.
+  19 min 29 s from a clean clone of commit 42ccf1b, within its 20-minute aim.
 - Size: 75,350 cells after synthesis and 92,972 after the tree and hold repair (83,475 in run
   013), against the
   planned 50,000 (the specification, section Size, corrects the plan unit by unit).
@@ -122,11 +122,10 @@ round's route left routing, DRC and LVS failures. Each is a row of `signoff/pend
 the four-state reset simulation beside the flow through placement with its target checks, the
 path groups and `signoff run --early`. From a clean clone of commit 03af72f, with an empty
 build folder, it passed in 23 min 18 s (1,398 s), against 30 minutes when the two ran one after
-the other (commit 6a69eb1). That is still over the 20-minute aim. The function checks alone take
-4 min (242 s at commit a30e9ca), so the flow is the long part: in run 013 synthesis, floorplan
-and placement took 21 min 30 s at 10 threads, constraint checks included. Those checks now run
-their three modes side by side (about 34 s instead of 90 s, twice in CI), and CI has not been
-timed again since.
+the other (commit 6a69eb1). The function checks alone take 4 min (242 s at commit a30e9ca), so
+the flow is the long part. With the constraint checks of the three modes side by side (about
+35 s instead of 90 s, twice), `.ci/run` passed from a clean clone of commit 42ccf1b in
+19 min 29 s (1,169 s), within the 20-minute aim, on an otherwise idle machine.
 
 `build/` is created by the flow and is not part of the repository. A stage is rebuilt when the
 content of its inputs changes.
