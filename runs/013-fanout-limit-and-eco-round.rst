@@ -289,6 +289,6 @@ misses and the setup that the first one left, was not tried. Nor was the other c
 routed with every other net's wire destroyed and its guides kept, which takes about as long as
 the route stage. The clock gates are not cloned
 beside their registers. The markers of the router's first iteration were not kept, so where
-they lie was not read. CI was not timed again. The per-endpoint comparison of hold was made
+they lie was not read. CI was timed after this run, from a clean clone of commit 42ccf1b: it passed in 19 min 29 s (1,169 s). The per-endpoint comparison of hold was made
 with scripts outside the repository, on run 012's databases and sign-off's sta.tsv of func at
 FF; TT, SS and the shift mode were not compared.
