@@ -12,6 +12,9 @@ read_sdc $::env(CLOCK_TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# the cells that the flow's stages may use, as they set them
+set_dont_use $::env(DONT_USE_CELLS)
+
 set summary [open $::env(ECO_REPORT) w]
 proc note {text} {
   puts $::summary $text
@@ -34,7 +37,30 @@ proc extract {odb name} {
   close $file
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   read_spef $::env(RESULTS_DIR)/$name.spef
+  # the port budgets count from the register nearest the mean clock arrival,
+  # which the SDC chooses as it is read. chosen before the extracted wires
+  # were read, on run 013's block that register was 10 ps off the mean, and
+  # the round read setup at -9.7 ps and hold at -16.1 ps where, chosen again
+  # on the extracted wires as sign-off chooses it, they read -19.5 and -8.4 ps.
+  read_sdc $::env(CLOCK_TREE_SDC_FILE)
 }
+
+# the round's margins, in ps
+# hold: the repair aims at 4 ps. the route stage's block of run 013, on
+# extracted wires, had 146 endpoints under 0 ps, 515 under 2 ps and 1,152
+# under 4 ps, and after that run's round with a 2 ps aim 36 endpoints that it
+# had left read between -5.7 and 0 ps once routed again.
+# setup: the repair aims at 5 ps, the difference between the round's last
+# setup slack and sign-off's on run 013's block once the port budgets were
+# chosen alike (-19.5 against -23.0 ps).
+# the hold repair's own setup margins, for delay cells and for buffers, are
+# explained where it runs.
+# these stand here and not in the flow's settings, which every stage reads:
+# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN there are no longer read.
+set ::hold_margin 4
+set ::setup_margin 5
+set ::delay_cell_setup_margin 110
+set ::buffer_setup_margin 30
 
 # worst slacks and misses, hold and setup counted against the round's margins
 proc measure {when} {
@@ -45,8 +71,8 @@ proc measure {when} {
   set capacitance_misses [sta::max_capacitance_violation_count]
   note [format "%-7s setup %8.1f ps  hold %6.1f ps  hold misses %d  slew misses %d  capacitance misses %d" \
     $when [expr {$setup * 1e12}] [expr {$hold * 1e12}] $hold_misses $slew_misses $capacitance_misses]
-  return [expr {$slew_misses + $capacitance_misses > 0 || $hold * 1e12 < $::env(ECO_HOLD_MARGIN) \
-    || $setup * 1e12 < $::env(ECO_SETUP_MARGIN)}]
+  return [expr {$slew_misses + $capacitance_misses > 0 || $hold * 1e12 < $::hold_margin \
+    || $setup * 1e12 < $::setup_margin}]
 }
 
 extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
@@ -94,11 +120,20 @@ set_placement_padding -global \
 
 global_route -start_incremental
 
-# slew and capacitance, then hold with ECO_HOLD_MARGIN (ps) and setup with
-# ECO_SETUP_MARGIN (ps)
+# slew and capacitance, then hold, then setup
+# in run 013 the hold repair put a delay cell (HB4xp67, 99.5 ps at SS) on a
+# port net whose setup slack it read as about 100 ps, with the port budget
+# counted from a register 10 ps off the mean, and setup read -19.5 ps once the
+# budget was counted as sign-off counts it. the hold repair's setup margin
+# therefore covers a cell's delay at SS beyond what the repair reckons: delay
+# cells (HB*, up to about 100 ps at SS) go only where 110 ps of setup slack
+# remain, most of them scan links, and buffers (about 25 ps) where 30 ps remain.
 repair_design_helper
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use HB*_ASAP7_75t_L
+repair_timing -hold -hold_margin $::hold_margin -setup_margin $::delay_cell_setup_margin -verbose
+set_dont_use HB*_ASAP7_75t_L
+repair_timing -hold -hold_margin $::hold_margin -setup_margin $::buffer_setup_margin -verbose
+repair_timing -setup -setup_margin $::setup_margin -verbose
 
 # slew once more, after the last hold repair
 repair_design_helper
@@ -142,9 +177,17 @@ foreach inst [$block getInsts] {
 # the nets of the edited cells and of their neighbours
 # a cell placed beside an old one can take the access point of the old one's
 # pin, and the router then stops on that pin (DRT-1231). the nets of every
-# cell within 1 um of an edited one are routed again as well.
+# cell within 1 um of an edited one in its row, and of those that touch it
+# from the rows above and below, are routed again as well. in run 013, which
+# took cells up to 1 um away in every direction, 581 new cells brought 16,707
+# neighbours and 21,762 nets to route again. a neighbour's clock net keeps
+# its wires: hold buffers stand beside their flops, so in run 013 the round
+# routed most leaf nets near them again, and on 30,805 endpoints under 40 ps
+# hold moved by -5.1 ps at the 5th percentile and -7.4 ps at the 1st, which
+# left 33 endpoints that had read 2 ps or more below 0.
 set tile [ord::microns_to_dbu 5]
 set reach [ord::microns_to_dbu 1]
+set row_reach 0
 set tiles {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -155,12 +198,12 @@ foreach inst $edited {
   set box [$inst getBBox]
   set near {}
   for {set column [expr {([$box xMin] - $reach) / $tile - 1}]} {$column <= ([$box xMax] + $reach) / $tile} {incr column} {
-    for {set row [expr {([$box yMin] - $reach) / $tile - 1}]} {$row <= ([$box yMax] + $reach) / $tile} {incr row} {
+    for {set row [expr {([$box yMin] - $row_reach) / $tile - 1}]} {$row <= ([$box yMax] + $row_reach) / $tile} {incr row} {
       if {![dict exists $tiles $column,$row]} continue
       foreach other [dict get $tiles $column,$row] {
         set other_box [$other getBBox]
         if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
-        if {[$other_box yMax] + $reach < [$box yMin] || [$other_box yMin] - $reach > [$box yMax]} continue
+        if {[$other_box yMax] + $row_reach < [$box yMin] || [$other_box yMin] - $row_reach > [$box yMax]} continue
         lappend near $other
       }
     }
@@ -171,9 +214,9 @@ foreach inst $edited {
     }
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
     }
   }
 }
