@@ -1,8 +1,8 @@
-# ECO round on the routed block
-# The flow repairs slew, capacitance and hold against estimated wires. This
+# ECO rounds on the routed block
+# The flow repairs slew, capacitance and hold against estimated wires. Each
 # round measures them on the extracted wires of the routed block, repairs what
-# misses, and routes again only the nets whose pins changed or moved. With
-# nothing to repair it writes the block as it came.
+# misses, and routes again only the nets whose pins changed or moved and those
+# of their neighbours. With nothing to repair the block is written as it came.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -45,34 +45,35 @@ proc extract {odb name} {
   read_sdc $::env(CLOCK_TREE_SDC_FILE)
 }
 
-# the round's margins, in ps
-# hold: the repair aims at 4 ps. the route stage's block of run 013, on
-# extracted wires, had 146 endpoints under 0 ps, 515 under 2 ps and 1,152
-# under 4 ps, and after that run's round with a 2 ps aim 36 endpoints that it
-# had left read between -5.7 and 0 ps once routed again.
-# setup: the repair aims at 5 ps, the difference between the round's last
-# setup slack and sign-off's on run 013's block once the port budgets were
-# chosen alike (-19.5 against -23.0 ps).
+# the rounds' aims and floors, in ps
+# a round repairs hold to 4 ps and setup to 5 ps, and a further round follows
+# while the extracted block reads hold under 1 ps or setup under 2 ps. the
+# route stage's block of run 013, on extracted wires, had 146 endpoints under
+# 0 ps of hold, 515 under 2 ps and 1,152 under 4 ps. after one round aimed at
+# 4 ps (run 014), its own route moved hold to -1.5 ps at 3 endpoints and setup
+# to -1.3 ps, and sign-off read -0.7 and -1.3 ps on the same block.
 # the hold repair's own setup margins, for delay cells and for buffers, are
 # explained where it runs.
 # these stand here and not in the flow's settings, which every stage reads:
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN there are no longer read.
 set ::hold_margin 4
 set ::setup_margin 5
+set ::hold_floor 1
+set ::setup_floor 2
 set ::delay_cell_setup_margin 110
 set ::buffer_setup_margin 30
 
-# worst slacks and misses, hold and setup counted against the round's margins
+# worst slacks and misses; true while a round is needed
 proc measure {when} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set hold_misses [sta::endpoint_violation_count min]
   set slew_misses [sta::max_slew_violation_count]
   set capacitance_misses [sta::max_capacitance_violation_count]
-  note [format "%-7s setup %8.1f ps  hold %6.1f ps  hold misses %d  slew misses %d  capacitance misses %d" \
+  note [format "%-8s setup %8.1f ps  hold %6.1f ps  hold misses %d  slew misses %d  capacitance misses %d" \
     $when [expr {$setup * 1e12}] [expr {$hold * 1e12}] $hold_misses $slew_misses $capacitance_misses]
-  return [expr {$slew_misses + $capacitance_misses > 0 || $hold * 1e12 < $::hold_margin \
-    || $setup * 1e12 < $::setup_margin}]
+  return [expr {$slew_misses + $capacitance_misses > 0 || $hold * 1e12 < $::hold_floor \
+    || $setup * 1e12 < $::setup_floor}]
 }
 
 extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
@@ -82,29 +83,6 @@ if {![measure before]} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   return
-}
-
-# the placement and the connections before the repair, filler cells aside
-remove_fillers
-set was {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set was [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set net_pins [$net getName] [pins_of $net]
 }
 
 # routing layers and capacities as at global route, and the flow's padding
@@ -118,212 +96,241 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-global_route -start_incremental
-
-# slew and capacitance, then hold, then setup
-# in run 013 the hold repair put a delay cell (HB4xp67, 99.5 ps at SS) on a
-# port net whose setup slack it read as about 100 ps, with the port budget
-# counted from a register 10 ps off the mean, and setup read -19.5 ps once the
-# budget was counted as sign-off counts it. the hold repair's setup margin
-# therefore covers a cell's delay at SS beyond what the repair reckons: delay
-# cells (HB*, up to about 100 ps at SS) go only where 110 ps of setup slack
-# remain, most of them scan links, and buffers (about 25 ps) where 30 ps remain.
-repair_design_helper
-unset_dont_use HB*_ASAP7_75t_L
-repair_timing -hold -hold_margin $::hold_margin -setup_margin $::delay_cell_setup_margin -verbose
-set_dont_use HB*_ASAP7_75t_L
-repair_timing -hold -hold_margin $::hold_margin -setup_margin $::buffer_setup_margin -verbose
-repair_timing -setup -setup_margin $::setup_margin -verbose
-
-# slew once more, after the last hold repair
-repair_design_helper
-
-# legalize: cells that were there and kept their master stay put
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $was $name]} continue
-  if {[lindex [dict get $was $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets to route again: those whose pins changed, or that touch a cell that is
-# new, resized or moved
-set touched {}
-set added 0
-set changed 0
-set edited {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if {![dict exists $was $name]} {
-    incr added
-  } elseif {[dict get $was $name] eq [list [[$inst getMaster] getName] $x $y]} {
-    continue
-  } else {
-    incr changed
-  }
-  lappend edited $inst
-}
-
-# the nets of the edited cells and of their neighbours
-# a cell placed beside an old one can take the access point of the old one's
-# pin, and the router then stops on that pin (DRT-1231). the nets of every
-# cell within 1 um of an edited one in its row, and of those that touch it
-# from the rows above and below, are routed again as well. in run 013, which
-# took cells up to 1 um away in every direction, 581 new cells brought 16,707
-# neighbours and 21,762 nets to route again. a neighbour's clock net keeps
-# its wires: hold buffers stand beside their flops, so in run 013 the round
-# routed most leaf nets near them again, and on 30,805 endpoints under 40 ps
-# hold moved by -5.1 ps at the 5th percentile and -7.4 ps at the 1st, which
-# left 33 endpoints that had read 2 ps or more below 0.
-set tile [ord::microns_to_dbu 5]
-set reach [ord::microns_to_dbu 1]
-set row_reach 0
-set tiles {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend tiles "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]" $inst
-}
-set neighbours 0
-foreach inst $edited {
-  set box [$inst getBBox]
-  set near {}
-  for {set column [expr {([$box xMin] - $reach) / $tile - 1}]} {$column <= ([$box xMax] + $reach) / $tile} {incr column} {
-    for {set row [expr {([$box yMin] - $row_reach) / $tile - 1}]} {$row <= ([$box yMax] + $row_reach) / $tile} {incr row} {
-      if {![dict exists $tiles $column,$row]} continue
-      foreach other [dict get $tiles $column,$row] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
-        if {[$other_box yMax] + $row_reach < [$box yMin] || [$other_box yMin] - $row_reach > [$box yMax]} continue
-        lappend near $other
-      }
-    }
-  }
-  foreach cell [lsort -unique $near] {
-    if {$cell ne $inst} {
-      incr neighbours
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]} {
-    dict set touched $name $net
-  }
-}
-set removed [expr {[dict size $was] - ([llength [$block getInsts]] - $added)}]
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-note [format "cells: %d new, %d resized or moved, %d removed, %d neighbours; %d nets to route again" \
-  $added $changed $removed $neighbours [dict size $touched]]
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# the edited block before its detailed route
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# the other nets' wires held as special wires
-# the detailed router reads a routed net's wires as its starting point and
-# reroutes it. on run 012's block that gave about one violation for each of
-# its 999,614 vias in the first iteration, with or without the other nets'
-# guides. each net that keeps its wires is made special for the route, with
-# its shapes copied as special wires, so that the router takes them as fixed,
-# and is turned back after it. its own wire is detached for the route, since
-# the router's write-back destroyed the wires of the special nets in run 013,
-# and attached again after it. its pins' access points are cleared: with them
-# in place, the router of run 013 converged and then crashed while it wrote the
-# access points back (odb::dbITerm::setAccessPoint), and reusing them for every
-# net (-no_pin_access) gave 918,220 violations at 60 % of the first iteration.
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set held_nets {}
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbWirePathItr_begin $path_iterator [$net getWire]
-  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] FILLWIRE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] FILLWIRE
-      }
-      incr held_shapes
-    }
-  }
+proc pins_of {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    $iterm clearPrefAccessPoints
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  lappend held_nets $net $wire
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
-note "held as special wires: [expr {[llength $held_nets] / 2}] nets, $held_shapes shapes"
 
-# detailed routing as the flow's route stage does it
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$arguments
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
+# the nets to route again lose their wires and keep their guides, the old
+# ones or those of the incremental global route
+proc release {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# detailed routing of the given nets, among the other nets' wires
+# the router keeps the wires that it reads and routes the nets that have none,
+# as the route stage does, and checks every net against every other. returns
+# the names of the nets in its last violations.
+# in run 014 the other nets were held as special wires instead, with their
+# shapes copied, because on run 012's block the router had read about one
+# violation for each of its 999,614 vias in its first iteration; that block
+# had been extracted in place, which orders every net's wire and, as run 013
+# showed, breaks the shapes. against held wires the router saw 3 violations
+# where sign-off's check then found 954, 904 of them between a routed net and
+# a held one (corner spacing and end-of-line rules).
+proc route_nets {nets report} {
+  release $nets
+  note "[llength $nets] nets to route"
+  set arguments [list -output_drc $report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$arguments
-  incr antenna_rounds
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr antenna_rounds
+  }
+
+  # the nets named in the router's last violations
+  set named {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set named $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $named]
 }
 
-# the held nets back to ordinary nets with their own wires
-foreach {net wire} $held_nets {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
+# one round: repair on the extracted wires, place the new cells, route the
+# nets that changed, and extract again
+proc repair_round {round} {
+  set block $::block
+  remove_fillers
+
+  # the placement and the connections before the repair
+  set was {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set was [$inst getName] [list [[$inst getMaster] getName] $x $y]
   }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 981 "[$net getName] was routed while it was held"
+  set net_pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [pins_of $net]
   }
-  $wire attach $net
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 982 "[$net getName] lost its wires in the ECO round"
+
+  global_route -start_incremental
+
+  # slew and capacitance, then hold, then setup
+  # in run 013 the hold repair put a delay cell (HB4xp67, 99.5 ps at SS) on a
+  # port net whose setup slack it read as about 100 ps, with the port budget
+  # counted from a register 10 ps off the mean, and setup read -19.5 ps once
+  # the budget was counted as sign-off counts it. the hold repair's setup
+  # margin therefore covers a cell's delay at SS beyond what the repair
+  # reckons: delay cells (HB*, up to about 100 ps at SS) go only where 110 ps
+  # of setup slack remain, most of them scan links, and buffers (about 25 ps)
+  # where 30 ps remain.
+  repair_design_helper
+  unset_dont_use HB*_ASAP7_75t_L
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::delay_cell_setup_margin -verbose
+  set_dont_use HB*_ASAP7_75t_L
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::buffer_setup_margin -verbose
+  repair_timing -setup -setup_margin $::setup_margin -verbose
+
+  # slew once more, after the last hold repair
+  repair_design_helper
+
+  # legalize: cells that were there and kept their master stay put
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $was $name]} continue
+    if {[lindex [dict get $was $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets to route again: those whose pins changed, or that touch a cell that
+  # is new, resized or moved
+  set touched {}
+  set added 0
+  set changed 0
+  set edited {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $was $name]} {
+      incr added
+    } elseif {[dict get $was $name] eq [list [[$inst getMaster] getName] $x $y]} {
+      continue
+    } else {
+      incr changed
+    }
+    lappend edited $inst
+  }
+
+  # the nets of the edited cells and of their neighbours
+  # a cell placed beside an old one can take the access point of the old
+  # one's pin, and the router then stops on that pin (DRT-1231). the nets of
+  # every cell within 1 um of an edited one in its row, and of those that
+  # touch it from the rows above and below, are routed again as well. in run
+  # 013, which took cells up to 1 um away in every direction, 581 new cells
+  # brought 16,707 neighbours and 21,762 nets to route again. a neighbour's
+  # clock net keeps its wires: hold buffers stand beside their flops, so in
+  # run 013 the round routed most leaf nets near them again, and on 30,805
+  # endpoints under 40 ps hold moved by -5.1 ps at the 5th percentile and
+  # -7.4 ps at the 1st, which left 33 endpoints that had read 2 ps or more
+  # below 0.
+  set tile [ord::microns_to_dbu 5]
+  set reach [ord::microns_to_dbu 1]
+  set row_reach 0
+  set tiles {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend tiles "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]" $inst
+  }
+  set neighbours 0
+  foreach inst $edited {
+    set box [$inst getBBox]
+    set near {}
+    for {set column [expr {([$box xMin] - $reach) / $tile - 1}]} {$column <= ([$box xMax] + $reach) / $tile} {incr column} {
+      for {set row [expr {([$box yMin] - $row_reach) / $tile - 1}]} {$row <= ([$box yMax] + $row_reach) / $tile} {incr row} {
+        if {![dict exists $tiles $column,$row]} continue
+        foreach other [dict get $tiles $column,$row] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
+          if {[$other_box yMax] + $row_reach < [$box yMin] || [$other_box yMin] - $row_reach > [$box yMax]} continue
+          lappend near $other
+        }
+      }
+    }
+    foreach cell [lsort -unique $near] {
+      if {$cell ne $inst} {
+        incr neighbours
+      }
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]} {
+      dict set touched $name $net
+    }
+  }
+  set removed [expr {[dict size $was] - ([llength [$block getInsts]] - $added)}]
+  release [dict values $touched]
+  note [format "round %d: cells %d new, %d resized or moved, %d removed, %d neighbours; %d nets to route again" \
+    $round $added $changed $removed $neighbours [dict size $touched]]
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # the edited block before its detailed route
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed_$round.odb
+
+  set violating [route_nets [dict values $touched] $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt]
+
+  # what the router left, routed again
+  set cleanup 0
+  while {[llength $violating] > 0 && $cleanup < 2} {
+    incr cleanup
+    set nets {}
+    foreach name $violating {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    note "round $round, clean-up $cleanup: the router's last violations name [llength $nets] nets, routed again"
+    set violating [route_nets $nets $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$cleanup.rpt]
+  }
+  if {[llength $violating] > 0} {
+    note "round $round: the router left violations on [llength $violating] nets"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_round$round
+  return [measure "round $round"]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after
-measure after
+# rounds until the floors are met, or three
+set round 0
+while {$round < 3} {
+  incr round
+  if {![repair_round $round]} break
+}
 close $summary
