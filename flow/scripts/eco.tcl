@@ -118,20 +118,70 @@ proc release {nets} {
   }
 }
 
-# detailed routing of the given nets, among the other nets' wires
-# the router keeps the wires that it reads and routes the nets that have none,
-# as the route stage does, and checks every net against every other. returns
-# the names of the nets in its last violations.
-# in run 014 the other nets were held as special wires instead, with their
-# shapes copied, because on run 012's block the router had read about one
-# violation for each of its 999,614 vias in its first iteration; that block
-# had been extracted in place, which orders every net's wire and, as run 013
-# showed, breaks the shapes. against held wires the router saw 3 violations
-# where sign-off's check then found 954, 904 of them between a routed net and
-# a held one (corner spacing and end-of-line rules).
+# detailed routing of the given nets, with the other nets' wires held
+# each net that keeps its wires is made special for the route, with its
+# shapes copied as special wires that the router takes as fixed, and is
+# turned back after it with its own wire and guides. its wire is detached for
+# the route, since the router's write-back destroyed the wires of special nets
+# in run 013, and its pins' access points are cleared, since with them the
+# router of run 013 crashed while it wrote them back.
+# the router does not apply every rule against the held wires: in run 014 it
+# reported 3 violations where sign-off's check found 954, 904 of them between
+# a routed net and a held one (corner spacing and end-of-line rules). routing
+# among the other nets as ordinary wires, as the route stage does, sees every
+# rule; in run 014 that route took 21 min for its first iteration and 33 min
+# for its second, and stopped in its third on two flops' D pins without an
+# access point (DRT-1231), so the rounds hold the other nets until that is
+# solved. returns the names of the nets in the router's last violations.
 proc route_nets {nets report} {
   release $nets
-  note "[llength $nets] nets to route"
+  set routed {}
+  foreach net $nets {
+    dict set routed [$net getName] 1
+  }
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held_nets {}
+  set held_shapes 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $path_iterator [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] FILLWIRE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] FILLWIRE
+        }
+        incr held_shapes
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held_nets $net $wire $guides
+  }
+  note "held as special wires: [expr {[llength $held_nets] / 3}] nets, $held_shapes shapes; [llength $nets] nets to route"
+
+  # detailed routing as the flow's route stage does it
   set arguments [list -output_drc $report \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$arguments
@@ -140,6 +190,27 @@ proc route_nets {nets report} {
     repair_antennas
     detailed_route {*}$arguments
     incr antenna_rounds
+  }
+
+  # the held nets back to ordinary nets with their own wires and guides
+  foreach {net wire guides} $held_nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 981 "[$net getName] was routed while it was held"
+    }
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 982 "[$net getName] lost its wires in the ECO round"
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $connected
+    }
   }
 
   # the nets named in the router's last violations
