@@ -371,7 +371,10 @@ proc repair_round {round} {
 
   # what the router left, routed again
   set cleanup 0
-  while {[llength $violating] > 0 && $cleanup < 2} {
+  # in run 014 the clean-up's route stopped with DRT-0053 (updateGCWorker cannot find
+  # frNet in DRWorker) on the two nets of the first route's last violations, so it
+  # is left out until that is solved (::cleanups 0).
+  while {[llength $violating] > 0 && $cleanup < $::cleanups} {
     incr cleanup
     set nets {}
     foreach name $violating {
@@ -398,9 +401,11 @@ proc repair_round {round} {
   return [measure "round $round"]
 }
 
-# rounds until the floors are met, or three
+# rounds until the floors are met
+# one round until a second has run on a routed block: run 014 ran only the first
+set ::cleanups 0
 set round 0
-while {$round < 3} {
+while {$round < 1} {
   incr round
   if {![repair_round $round]} break
 }

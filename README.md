@@ -12,10 +12,11 @@ with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own hoo
 
 The block is **not signed off**. Its best routed block is run 012's, built with 8 lanes from a
 clean checkout, which passes routing, DRC, LVS and every other check but hold, missed by up to
-4.0 ps on one to five scan links, and data slew at about 106 pins. The current flow (run 013)
-clears the slew class and brings the skew within the plan, but its ECO round left setup and
-hold misses, and its extraction in place broke routing, DRC and LVS. Each item that fails in run 013 is a row of
-`signoff/pending`, and the open items are listed under Status below.
+4.0 ps on one to five scan links, and data slew at about 106 pins. Run 014 took the ECO round
+on run 013's routed block to setup -1.3 ps and hold -0.7 ps at sign-off, with slew, LVS and
+the GDS passing, but left 954 routing markers between the nets that it routed again and those
+that it held. Each item that fails in run 014 is a row of `signoff/pending`, and the open items
+are listed under Status below.
 
 ## Targets and results
 
@@ -59,11 +60,13 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
 Open, by class. The table gives run 012's figures, whose block is still the best routed one.
-Run 013 (`runs/`) built the block again from a clean clone with the changes that follow from
-them, routed it without a marker and ran its ECO round. Sign-off on its final block
-(commit f796dfe) gave SIGNOFF FAIL: slew passes everywhere and the register skew is 73.5 ps at SS,
-but setup misses by 23.0 ps at SS on 18 endpoints, hold by 5.3 ps at FF on 36, and the ECO
-round's extraction in place left routing, DRC and LVS failures. Each is a row of
+Run 014 (`runs/`) ran the ECO round again on run 013's route stage block: with the port budgets
+chosen on the extracted wires, the flow's cell set, hold repaired to 4 ps with setup margins
+that cover a delay cell's slow-corner delay, and the neighbours' clock nets kept, sign-off
+(commit 988a811) read setup -1.3 ps at SS on 1 endpoint and hold -0.7 ps at FF on 3, and 954
+routing markers that the router did not see against the held wires. Routing the changed nets
+among ordinary wires stopped on DRT-1231 after 1 h 20 min, and the clean-up route on DRT-0053,
+so the flow runs one round without them (commit after cae56e3). Each failing item is a row of
 `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
