@@ -10,4 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells
 011,1ae60a2,signoff,10.37,0.0,-10.47,0.00%,0,31914,103384
 012,9970d42,signoff,21.0,0.0,-4.0,0.00%,0,29437,92972
 013,f796dfe,eco,-9.7,,-5.7,0.00%,0,29437,84056
-014,988a811,signoff,-1.3,,-0.7,0.00%,954,29437,85061
+014,988a811,signoff,-1.26,,-0.71,0.00%,954,29437,84480

@@ -66,7 +66,7 @@ that cover a delay cell's slow-corner delay, and the neighbours' clock nets kept
 (commit 988a811) read setup -1.3 ps at SS on 1 endpoint and hold -0.7 ps at FF on 3, and 954
 routing markers that the router did not see against the held wires. Routing the changed nets
 among ordinary wires stopped on DRT-1231 after 1 h 20 min, and the clean-up route on DRT-0053,
-so the flow runs one round without them (commit after cae56e3). Each failing item is a row of
+so the flow runs one round without them (commit 912f651). Each failing item is a row of
 `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
