@@ -1,10 +1,15 @@
-# ECO rounds on the routed block
-# The flow repairs slew, capacitance and hold against estimated wires. Each
-# round measures them on the extracted wires of the routed block, repairs what
-# misses, and routes again only the nets whose pins changed or moved and those
-# of their neighbours. With nothing to repair the block is written as it came.
+# ECO round on the routed block
+# The flow repairs slew, capacitance and hold against estimated wires. A round
+# measures them on the extracted wires of the routed block that it reads
+# (ECO_INPUT), repairs what misses, and routes again only the nets whose pins
+# changed or moved and those of their neighbours, with the other nets held.
+# The stage after it (eco_clean.tcl) checks that route with every net as an
+# ordinary wire and routes the nets of its markers again. The Makefile runs two
+# rounds, each with its clean-up, the second on the first one's block (ECO_ROUND
+# numbers the files). With nothing to repair the block is written as it came.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set ::round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 # the constraints against the built tree, as after the clock tree stage
 set ::clock_tree_built 1
@@ -15,7 +20,7 @@ set block [ord::get_db_block]
 # the cells that the flow's stages may use, as they set them
 set_dont_use $::env(DONT_USE_CELLS)
 
-set summary [open $::env(ECO_REPORT) w]
+set summary [open $::env(ECO_REPORT) [expr {$::round == 1 ? "w" : "a"}]]
 proc note {text} {
   puts $::summary $text
   flush $::summary
@@ -76,7 +81,7 @@ proc measure {when} {
     || $setup * 1e12 < $::setup_floor}]
 }
 
-extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
+extract $::env(RESULTS_DIR)/$::env(ECO_INPUT) 5_4_eco_before_$::round
 if {![measure before]} {
   note "nothing to repair: the block is written as it came"
   close $summary
@@ -369,23 +374,8 @@ proc repair_round {round} {
 
   set violating [route_nets [dict values $touched] $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt]
 
-  # what the router left, routed again
-  set cleanup 0
-  # in run 014 the clean-up's route stopped with DRT-0053 (updateGCWorker cannot find
-  # frNet in DRWorker) on the two nets of the first route's last violations, so it
-  # is left out until that is solved (::cleanups 0).
-  while {[llength $violating] > 0 && $cleanup < $::cleanups} {
-    incr cleanup
-    set nets {}
-    foreach name $violating {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    note "round $round, clean-up $cleanup: the router's last violations name [llength $nets] nets, routed again"
-    set violating [route_nets $nets $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$cleanup.rpt]
-  }
+  # what the router left, and what it does not check against held wires, is
+  # routed again by the clean-up stage (eco_clean.tcl) among ordinary wires
   if {[llength $violating] > 0} {
     note "round $round: the router left violations on [llength $violating] nets"
   }
@@ -401,12 +391,6 @@ proc repair_round {round} {
   return [measure "round $round"]
 }
 
-# rounds until the floors are met
-# one round until a second has run on a routed block: run 014 ran only the first
-set ::cleanups 0
-set round 0
-while {$round < 1} {
-  incr round
-  if {![repair_round $round]} break
-}
+# one round a session: the clean-up stage routes between them in sessions of its own
+repair_round $::round
 close $summary
