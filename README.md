@@ -15,8 +15,10 @@ clean checkout, which passes routing, DRC, LVS and every other check but hold, m
 4.0 ps on one to five scan links, and data slew at about 106 pins. Run 014 took the ECO round
 on run 013's routed block to setup -1.3 ps and hold -0.7 ps at sign-off, with slew, LVS and
 the GDS passing, but left 954 routing markers between the nets that it routed again and those
-that it held. Each item that fails in run 014 is a row of `signoff/pending`, and the open items
-are listed under Status below.
+that it held. Run 015 added a clean-up stage after each round, which checks the round's block
+with the router's own rule check and routes the nets of its markers again among ordinary wires;
+its first run had not ended when run 015 was recorded. Each item that fails in run 014 is a row
+of `signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
 
@@ -66,8 +68,14 @@ that cover a delay cell's slow-corner delay, and the neighbours' clock nets kept
 (commit 988a811) read setup -1.3 ps at SS on 1 endpoint and hold -0.7 ps at FF on 3, and 954
 routing markers that the router did not see against the held wires. Routing the changed nets
 among ordinary wires stopped on DRT-1231 after 1 h 20 min, and the clean-up route on DRT-0053,
-so the flow runs one round without them (commit 912f651). Each failing item is a row of
-`signoff/pending`.
+so the flow ran one round without them (commit 912f651). Run 015 (commit 51b7b79) puts a
+clean-up stage after each round: the router's rule check in 50 um tiles (2,029 markers on 1,362
+nets of run 014's block), every pin's access points computed again, and the markers' nets routed
+among ordinary wires, with the nets of any pin that the router stops on (DRT-1231) routed again
+too. Its route of 1,247 nets left 14,447 violations after the first iteration and 5,258 after
+the second, then stopped on two D pins, and the route with their nets was still running when the
+run was recorded. The Makefile runs two rounds, each with its clean-up; the second has not run.
+Each failing item is a row of `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
   0.6 ps at TT and 4.0 ps at FF (five endpoints at FF), in both modes, across two gated branches
@@ -91,8 +99,8 @@ so the flow runs one round without them (commit 912f651). Each failing item is a
   and hold misses from the 21,762 nets, most of them neighbours of the 581 new cells, that were
   routed again around the held wires. The lost shapes come from the round's extraction in place,
   which orders every net's wire: the route stage's block, only extracted in place and written,
-  reads the same markers, and as routed none. The round now extracts in a session of its own;
-  it has not run again since.
+  reads the same markers, and as routed none. The round now extracts in a session of its own
+  (run 014), and a clean-up stage follows it (run 015).
 - Clock tree: the register skew of core_clk was 105 ps at SS in run 012 and is 73.5 ps in run 013
   (54.1 ps at TT, 46.5 ps at FF, `make clock-tree-report`), within the 100 ps that the clocking
   plan aims at. No register clock pin lies beyond the plan's 40 um from its leaf buffer (farthest
@@ -111,7 +119,7 @@ so the flow runs one round without them (commit 912f651). Each failing item is a
 |---|---|
 | `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make synth floorplan place cts route eco final` | the flow stages, into `build/chiemsee_pau/`; `eco` is the ECO round on the extracted routed block (`flow/scripts/eco.tcl`), whose block the final stage streams |
+| `make synth floorplan place cts route eco final` | the flow stages, into `build/chiemsee_pau/`; `eco` is two ECO rounds on the extracted routed block (`flow/scripts/eco.tcl`), each followed by its clean-up route (`flow/scripts/eco_clean.tcl`), whose block the final stage streams |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make path-groups` | the path-group report on the routed design with sign-off's parasitics; `make path-groups-selftest` shows it failing on bad inputs |
