@@ -75,28 +75,47 @@ on the round's block:
    ordinary wires (DRT-1231 on lane[5].filter.lane_buffer[0].stored_record[55] and
    force_bank[1].queue.entries[0][293]), both on nets that kept their wires
    (lane[5].filter.operand_record[55], force_bank[1].queue.column_op[293]).
-4. The 1,249 nets with those two: started at 18:47 and still routing when this record was
-   written; its figures, the check after it and sign-off on its block are not in this record.
+4. The 1,249 nets with those two: 14,447 and 5,264 violations after the first two
+   iterations, then a stop in the third on a macro's output pin
+   (force_bank[3].pipeline.upper_ram.macro/rdata_out[10], net force_bank[3].pipeline.upper_data[10]).
+5. The 1,250 nets with that one: 14,438 and 5,258, then a stop in the third iteration on the
+   next pin of the same macro (rdata_out[11]). The stage then failed as written::
+
+       [ERROR FLW-0991] round 1, pass 1: the router stopped on pins without access points three times: {force_bank\[3\].pipeline.upper_ram.macro/rdata_out[11]}
+
+Attempts 3 to 5 ran from a copy of the committed script that took the markers from the first
+check's report on the same block (and added net15205) instead of checking again, to save the
+check's 5 minutes; the committed script runs the check itself.
 
 Where the run stands
 --------------------
 
 The first iteration of each route left about seven times the markers that it started from,
 most of them metal spacing and shorts on M2 to M4 around the rerouted nets, as in run 014's
-route among ordinary wires (29,151 for 17,223 nets), so a clean-up route costs about as much
-as the round's own route at its first two iterations and more after them. Three of the
-block's pins stop the router when a neighbouring net is repaired, in every route among
-ordinary wires so far; why they lose their access points is not traced.
+route among ordinary wires (29,151 for 17,223 nets), so a clean-up route costs about as much as
+the round's own route at its first two iterations (about 40 min) and more after them. Every
+stop came on a pin of a net that the router had read as routed, in the iteration where it
+starts to rip up the nets around its markers (the third; once the first): two D pins, an SE
+pin and two output pins of one macro; none of the cells' pins among the routed nets lacked an
+access point after ``pin_access`` (the macros' pins hold none in the database at any stage). Each stop cost a route of about 45 min, and each new attempt stopped on
+another pin, so routing the named nets again does not converge here. Why the router finds no
+access point on pins of nets that it read as routed is not traced.
 
-==========================  ======================================  ==================
+Next: route the block again from its guides with every signal net's wires taken off, as the
+flow's notes measured for ECO routes (the route stage took 1 h 54 min at 10 threads in run
+013), and judge the slack that this moves; or take off the wires of every net with a pin near
+a marker before the first iteration.
+
+==========================  ======================================  =============================
 item                        run 014 (round, held wires)             run 015
-==========================  ======================================  ==================
-routing markers             954 at sign-off, 2,029 router check     clean-up not ended
+==========================  ======================================  =============================
+routing markers             954 at sign-off, 2,029 router check     clean-up stopped (FLW-0991)
 setup at SS                 -1.3 ps, 1 endpoint (sign-off)          not measured
 hold at FF                  -0.7 ps, 3 endpoints (sign-off)         not measured
 ECO round                   27 min (held route 18 min 37 s)         the same
-clean-up                    none                                    over 1 h 20 min so far
-==========================  ======================================  ==================
+clean-up                    none                                    3 routes of 40 to 45 min
+==========================  ======================================  =============================
 
-Not done in this run: the second round, which the Makefile now runs on the first one's
-cleaned block; a clean-clone run of the last commit; ``signoff run --record``.
+Not done in this run: a clean-up that ends, the second round, which the Makefile runs on the
+first one's cleaned block, sign-off on a cleaned block, a clean-clone run of the last commit
+and ``signoff run --record``. ``make eco`` at commit 51b7b79 stops in the clean-up as above.

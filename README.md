@@ -17,7 +17,8 @@ on run 013's routed block to setup -1.3 ps and hold -0.7 ps at sign-off, with sl
 the GDS passing, but left 954 routing markers between the nets that it routed again and those
 that it held. Run 015 added a clean-up stage after each round, which checks the round's block
 with the router's own rule check and routes the nets of its markers again among ordinary wires;
-its first run had not ended when run 015 was recorded. Each item that fails in run 014 is a row
+in run 015 it stopped three times on pins that the router found without an access point, and
+the stage fails there. Each item that fails in run 014 is a row
 of `signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
@@ -72,9 +73,11 @@ so the flow ran one round without them (commit 912f651). Run 015 (commit 51b7b79
 clean-up stage after each round: the router's rule check in 50 um tiles (2,029 markers on 1,362
 nets of run 014's block), every pin's access points computed again, and the markers' nets routed
 among ordinary wires, with the nets of any pin that the router stops on (DRT-1231) routed again
-too. Its route of 1,247 nets left 14,447 violations after the first iteration and 5,258 after
-the second, then stopped on two D pins, and the route with their nets was still running when the
-run was recorded. The Makefile runs two rounds, each with its clean-up; the second has not run.
+too. Each of its routes (1,247 to 1,250 nets) left about 14,400 violations after the first
+iteration and 5,260 after the second, then stopped in the third on another pin of a net that it
+had read as routed (two D pins, then two output pins of one macro), and after three stops the
+stage failed (FLW-0991). At this commit `make eco`, and so `make signoff`, stops there; the
+next attempt is a route of every signal net from its guides (run 015, Next).
 Each failing item is a row of `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
