@@ -103,8 +103,10 @@ access point on pins of nets that it read as routed is not traced.
 
 Next: route the block again from its guides with every signal net's wires taken off, as the
 flow's notes measured for ECO routes (the route stage took 1 h 54 min at 10 threads in run
-013), and judge the slack that this moves; or take off the wires of every net with a pin near
-a marker before the first iteration.
+013), and judge the slack that this moves. Taking off only the wires of the nets near the
+markers is no shorter: the five stop pins lie 1.6 to 6.2 um from the nearest of the 2,029
+markers, and the nets with a pin within 2 um of a marker's corner are 56,361 of about 84,000
+(76,162 within 4 um, 82,630 within 7 um; counted on the round's block).
 
 ==========================  ======================================  =============================
 item                        run 014 (round, held wires)             run 015
