@@ -314,4 +314,7 @@ and every other check passed:
 
 The worst of each lies inside the block, between registers. The views of run 012 carry these
 misses. The later run 013 cleared the slew misses, but its ECO round left a block that fails
-routing, DRC and LVS, so its views are not for hand-off.
+routing, DRC and LVS, so its views are not for hand-off. The ECO round of run 014 came to
+-1.3 ps of setup and -0.7 ps of hold at sign-off, but left routing markers and DRC misses
+between the nets that it routed and those that it held, and the clean-up of run 015 did not
+end, so neither block is for hand-off either.
