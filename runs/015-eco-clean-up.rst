@@ -118,6 +118,19 @@ ECO round                   27 min (held route 18 min 37 s)         the same
 clean-up                    none                                    3 routes of 40 to 45 min
 ==========================  ======================================  =============================
 
+A first trial of that route ran at the end of this run, outside the flow (a session that reads
+the round's block, ``5_4_eco.odb``, takes the wires off all 84,050 of its nets, every one with
+guides, and runs the router as the route stage does, 14 threads). It passed the iterations at
+which the clean-ups had stopped, without a stop, and followed the route stage's course of run
+013 (29,351, 3,663, 2,617)::
+
+    [INFO DRT-0199]   Number of violations = 29374.      (iteration 0, 16 min 15 s)
+    [INFO DRT-0199]   Number of violations = 3715.       (iteration 1, 24 min 28 s)
+    [INFO DRT-0199]   Number of violations = 2622.       (iteration 2, 19 min 16 s)
+
+It was still in its fourth iteration when the session ended, so its end, its markers and its
+slack are not measured.
+
 Not done in this run: a clean-up that ends, the second round, which the Makefile runs on the
 first one's cleaned block, sign-off on a cleaned block, a clean-clone run of the last commit
 and ``signoff run --record``. ``make eco`` at commit 51b7b79 stops in the clean-up as above.
