@@ -128,7 +128,7 @@ which the clean-ups had stopped, without a stop, and followed the route stage's 
     [INFO DRT-0199]   Number of violations = 3715.       (iteration 1, 24 min 28 s)
     [INFO DRT-0199]   Number of violations = 2622.       (iteration 2, 19 min 16 s)
 
-It was still in its fourth iteration when the session ended, so its end, its markers and its
+It was still in its fourth iteration when this record was written, so its end, its markers and its
 slack are not measured.
 
 Not done in this run: a clean-up that ends, the second round, which the Makefile runs on the
