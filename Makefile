@@ -28,7 +28,7 @@ PLACE_SCRIPTS = flow/scripts/place_fanout.tcl flow/scripts/scan_stitch.tcl flow/
 CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl clock_leaves.tcl port_clocks.tcl \
 	scan_leaves.tcl scan_chain_file.tcl)
 ROUTE_SCRIPTS = flow/scripts/route_layers.tcl flow/scripts/global_route_post.tcl
-ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clean.tcl
+ECO_SCRIPTS = flow/scripts/eco.tcl
 FINAL_SCRIPTS =
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SETTINGS) flow/constraints/chiemsee_pau_func.sdc $(SYNTH_SCRIPTS)
@@ -94,18 +94,18 @@ route: cts
 		do-route,\
 		cp $(RESULTS)/5_route.odb $(RUN)/routed.odb)
 
-# the ECO rounds on the routed block (flow/scripts/eco.tcl), each followed by its clean-up
-# (flow/scripts/eco_clean.tcl): the first reads the route stage's result (5_3_fillcell.odb),
-# the second the first one's, and the result takes the place of 5_route.odb for the final stage
+# the ECO rounds on the routed block (flow/scripts/eco.tcl): the first reads the route
+# stage's result (5_3_fillcell.odb), and a second reads the first one's when that one
+# still needs a round (5_4_eco_more); the result takes the place of 5_route.odb for the
+# final stage
 ECO_RUN = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_REPORT=$(abspath $(RUN)/eco.txt)
-ECO_CLEAN = RUN_SCRIPT=$(abspath flow/scripts/eco_clean.tcl) ECO_REPORT=$(abspath $(RUN)/eco.txt)
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RUN)/eco.odb,\
 		run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_1 ECO_ROUND=1 ECO_INPUT=5_3_fillcell.odb,\
-		$(ORFS) run $(ECO_CLEAN) RUN_LOG_NAME_STEM=5_5_eco_clean_1 ECO_ROUND=1 && \
-		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_1.odb && \
-		$(ORFS) run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2 ECO_INPUT=5_5_eco_1.odb && \
-		$(ORFS) run $(ECO_CLEAN) RUN_LOG_NAME_STEM=5_5_eco_clean_2 ECO_ROUND=2 && \
+		if [ -f $(RESULTS)/5_4_eco_more ]; then \
+			cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_1.odb && \
+			$(ORFS) run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2 ECO_INPUT=5_5_eco_1.odb; \
+		fi && \
 		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && cat $(RUN)/eco.txt)
 

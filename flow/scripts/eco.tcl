@@ -1,12 +1,12 @@
 # ECO round on the routed block
 # The flow repairs slew, capacitance and hold against estimated wires. A round
 # measures them on the extracted wires of the routed block that it reads
-# (ECO_INPUT), repairs what misses, and routes again only the nets whose pins
-# changed or moved and those of their neighbours, with the other nets held.
-# The stage after it (eco_clean.tcl) checks that route with every net as an
-# ordinary wire and routes the nets of its markers again. The Makefile runs two
-# rounds, each with its clean-up, the second on the first one's block (ECO_ROUND
-# numbers the files). With nothing to repair the block is written as it came.
+# (ECO_INPUT), repairs what misses, gives the changed nets new guides by an
+# incremental global route, and routes every signal net again in detail from
+# its guides, as the route stage does. It writes 5_4_eco_more when the block
+# that it wrote, extracted again, still needs a round; the Makefile then runs
+# a second round on it (ECO_ROUND numbers the files). With nothing to repair
+# the block is written as it came.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::round $::env(ECO_ROUND)
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -51,18 +51,21 @@ proc extract {odb name} {
 }
 
 # the rounds' aims and floors, in ps
-# a round repairs hold to 4 ps and setup to 5 ps, and a further round follows
-# while the extracted block reads hold under 1 ps or setup under 2 ps. the
-# route stage's block of run 013, on extracted wires, had 146 endpoints under
-# 0 ps of hold, 515 under 2 ps and 1,152 under 4 ps. after one round aimed at
-# 4 ps (run 014), its own route moved hold to -1.5 ps at 3 endpoints and setup
-# to -1.3 ps, and sign-off read -0.7 and -1.3 ps on the same block.
+# a round repairs hold and setup to 7 ps, and a further round follows while
+# the extracted block reads hold under 1 ps or setup under 2 ps. the route
+# stage's block of run 013, on extracted wires, had 146 endpoints under 0 ps
+# of hold, 515 under 2 ps and 1,152 under 4 ps. after one round aimed at 4 ps
+# (run 014), its route of the changed nets alone moved hold to -1.5 ps at 3
+# endpoints and setup to -1.3 ps, and sign-off read -0.7 and -1.3 ps on the
+# same block. a route of every net moves more wires than that; sign-off's
+# closing notes (signoff help closing, asap7) give slack within 7 ps after
+# such a route, hence the aim of 7 ps.
 # the hold repair's own setup margins, for delay cells and for buffers, are
 # explained where it runs.
 # these stand here and not in the flow's settings, which every stage reads:
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN there are no longer read.
-set ::hold_margin 4
-set ::setup_margin 5
+set ::hold_margin 7
+set ::setup_margin 7
 set ::hold_floor 1
 set ::setup_floor 2
 set ::delay_cell_setup_margin 110
@@ -123,100 +126,48 @@ proc release {nets} {
   }
 }
 
-# detailed routing of the given nets, with the other nets' wires held
-# each net that keeps its wires is made special for the route, with its
-# shapes copied as special wires that the router takes as fixed, and is
-# turned back after it with its own wire and guides. its wire is detached for
-# the route, since the router's write-back destroyed the wires of special nets
-# in run 013, and its pins' access points are cleared, since with them the
-# router of run 013 crashed while it wrote them back.
-# the router does not apply every rule against the held wires: in run 014 it
-# reported 3 violations where sign-off's check found 954, 904 of them between
-# a routed net and a held one (corner spacing and end-of-line rules). routing
-# among the other nets as ordinary wires, as the route stage does, sees every
-# rule; in run 014 that route took 21 min for its first iteration and 33 min
-# for its second, and stopped in its third on two flops' D pins without an
-# access point (DRT-1231), so the rounds hold the other nets until that is
-# solved. returns the names of the nets in the router's last violations.
-proc route_nets {nets report} {
-  release $nets
-  set routed {}
-  foreach net $nets {
-    dict set routed [$net getName] 1
-  }
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set held_nets {}
-  set held_shapes 0
+# detailed routing of every signal net from its guides, as the route stage does
+# a route of the changed nets alone, with the others held as special wires,
+# left markers that the router does not check against held wires (954 at
+# sign-off in run 014), and routes among the others as ordinary wires stopped
+# on pins of untouched nets without access points (DRT-1231), once in run 014
+# and five times in run 015, each time on another pin. a route of every net
+# from its guides computes every pin's access anew; in run 015 such a route of
+# the round's block passed the iterations where those routes had stopped, as
+# the route stage does (29,374, 3,715 and 2,622 violations after its first
+# three iterations). it costs about as long as the route stage.
+# a second detailed route in one session stopped with DRT-0053 in run 014, so
+# antennas are checked and reported here, as the route stage does, and not
+# repaired by another route. returns the names of the nets in the router's
+# last violations.
+proc route_all {report} {
+  set nets {}
+  set unguided {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbWirePathItr_begin $path_iterator [$net getWire]
-    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-      while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] FILLWIRE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] FILLWIRE
-        }
-        incr held_shapes
-      }
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held_nets $net $wire $guides
   }
-  note "held as special wires: [expr {[llength $held_nets] / 3}] nets, $held_shapes shapes; [llength $nets] nets to route"
+  if {[llength $unguided] > 0} {
+    utl::error FLW 983 "[llength $unguided] nets have no guides, among them [lrange $unguided 0 4]"
+  }
+  release $nets
+  note "route of every signal net from its guides: [llength $nets] nets"
 
-  # detailed routing as the flow's route stage does it
-  set arguments [list -output_drc $report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-  detailed_route {*}$arguments
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    detailed_route {*}$arguments
-    incr antenna_rounds
-  }
-
-  # the held nets back to ordinary nets with their own wires and guides
-  foreach {net wire guides} $held_nets {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      utl::error FLW 981 "[$net getName] was routed while it was held"
-    }
-    $wire attach $net
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 982 "[$net getName] lost its wires in the ECO round"
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $connected
-    }
-  }
+  # the route stage's arguments (the flow's detail_route.tcl)
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $report -verbose 1 -drc_report_iter_step 5 {*}$arguments
 
   # the nets named in the router's last violations
   set named {}
@@ -308,51 +259,16 @@ proc repair_round {round} {
     lappend edited $inst
   }
 
-  # the nets of the edited cells and of their neighbours
-  # a cell placed beside an old one can take the access point of the old
-  # one's pin, and the router then stops on that pin (DRT-1231). the nets of
-  # every cell within 1 um of an edited one in its row, and of those that
-  # touch it from the rows above and below, are routed again as well. in run
-  # 013, which took cells up to 1 um away in every direction, 581 new cells
-  # brought 16,707 neighbours and 21,762 nets to route again. a neighbour's
-  # clock net keeps its wires: hold buffers stand beside their flops, so in
-  # run 013 the round routed most leaf nets near them again, and on 30,805
-  # endpoints under 40 ps hold moved by -5.1 ps at the 5th percentile and
-  # -7.4 ps at the 1st, which left 33 endpoints that had read 2 ps or more
-  # below 0.
-  set tile [ord::microns_to_dbu 5]
-  set reach [ord::microns_to_dbu 1]
-  set row_reach 0
-  set tiles {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend tiles "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]" $inst
-  }
-  set neighbours 0
+  # the nets of the edited cells, and those whose pins changed, get new
+  # guides from the incremental global route. every signal net is routed
+  # again in detail after it, so the neighbours of edited cells, whose nets
+  # the held routes of runs 013 to 015 routed again to give the router their
+  # pins, need no new guides.
   foreach inst $edited {
-    set box [$inst getBBox]
-    set near {}
-    for {set column [expr {([$box xMin] - $reach) / $tile - 1}]} {$column <= ([$box xMax] + $reach) / $tile} {incr column} {
-      for {set row [expr {([$box yMin] - $row_reach) / $tile - 1}]} {$row <= ([$box yMax] + $row_reach) / $tile} {incr row} {
-        if {![dict exists $tiles $column,$row]} continue
-        foreach other [dict get $tiles $column,$row] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
-          if {[$other_box yMax] + $row_reach < [$box yMin] || [$other_box yMin] - $row_reach > [$box yMax]} continue
-          lappend near $other
-        }
-      }
-    }
-    foreach cell [lsort -unique $near] {
-      if {$cell ne $inst} {
-        incr neighbours
-      }
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
-        dict set touched [$net getName] $net
-      }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
     }
   }
   foreach net [$block getNets] {
@@ -364,22 +280,21 @@ proc repair_round {round} {
   }
   set removed [expr {[dict size $was] - ([llength [$block getInsts]] - $added)}]
   release [dict values $touched]
-  note [format "round %d: cells %d new, %d resized or moved, %d removed, %d neighbours; %d nets to route again" \
-    $round $added $changed $removed $neighbours [dict size $touched]]
+  note [format "round %d: cells %d new, %d resized or moved, %d removed; %d nets with new guides" \
+    $round $added $changed $removed [dict size $touched]]
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
   # the edited block before its detailed route
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed_$round.odb
 
-  set violating [route_nets [dict values $touched] $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt]
-
-  # what the router left, and what it does not check against held wires, is
-  # routed again by the clean-up stage (eco_clean.tcl) among ordinary wires
+  set violating [route_all $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt]
   if {[llength $violating] > 0} {
     note "round $round: the router left violations on [llength $violating] nets"
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]} {
+    note "round $round: antenna violations, see 5_4_eco_antennas_$round.log"
+  }
 
   filler_placement $::env(FILL_CELLS)
   check_placement
@@ -391,6 +306,11 @@ proc repair_round {round} {
   return [measure "round $round"]
 }
 
-# one round a session: the clean-up stage routes between them in sessions of its own
-repair_round $::round
+# one round a session: a second detailed route in one session stopped with
+# DRT-0053 in run 014
+file delete $::env(RESULTS_DIR)/5_4_eco_more
+if {[repair_round $::round]} {
+  note "round $::round: the block needs another round"
+  close [open $::env(RESULTS_DIR)/5_4_eco_more w]
+}
 close $summary

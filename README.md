@@ -18,7 +18,8 @@ the GDS passing, but left 954 routing markers between the nets that it routed ag
 that it held. Run 015 added a clean-up stage after each round, which checks the round's block
 with the router's own rule check and routes the nets of its markers again among ordinary wires;
 in run 015 it stopped three times on pins that the router found without an access point, and
-the stage fails there. Each item that fails in run 014 is a row
+the stage failed there. The ECO round now routes every signal net again from its guides after
+its repair, in place of the clean-up; no run of that stage is recorded yet. Each item that fails in run 014 is a row
 of `signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
@@ -76,8 +77,9 @@ among ordinary wires, with the nets of any pin that the router stops on (DRT-123
 too. Each of its routes (1,247 to 1,250 nets) left about 14,400 violations after the first
 iteration and 5,260 after the second, then stopped in the third on another pin of a net that it
 had read as routed (two D pins, then two output pins of one macro), and after three stops the
-stage failed (FLW-0991). At this commit `make eco`, and so `make signoff`, stops there; the
-next attempt is a route of every signal net from its guides (run 015, Next).
+stage failed (FLW-0991). The clean-up is gone: each round now gives the changed nets new guides
+and routes every signal net again from its guides, as the route stage does (run 015, Next), and
+a second round follows when the first leaves misses; no run of that stage is recorded yet.
 Each failing item is a row of `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
@@ -103,7 +105,7 @@ Each failing item is a row of `signoff/pending`.
   routed again around the held wires. The lost shapes come from the round's extraction in place,
   which orders every net's wire: the route stage's block, only extracted in place and written,
   reads the same markers, and as routed none. The round now extracts in a session of its own
-  (run 014), and a clean-up stage follows it (run 015).
+  (run 014) and routes every signal net again (after run 015).
 - Clock tree: the register skew of core_clk was 105 ps at SS in run 012 and is 73.5 ps in run 013
   (54.1 ps at TT, 46.5 ps at FF, `make clock-tree-report`), within the 100 ps that the clocking
   plan aims at. No register clock pin lies beyond the plan's 40 um from its leaf buffer (farthest
@@ -122,7 +124,7 @@ Each failing item is a row of `signoff/pending`.
 |---|---|
 | `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make synth floorplan place cts route eco final` | the flow stages, into `build/chiemsee_pau/`; `eco` is two ECO rounds on the extracted routed block (`flow/scripts/eco.tcl`), each followed by its clean-up route (`flow/scripts/eco_clean.tcl`), whose block the final stage streams |
+| `make synth floorplan place cts route eco final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: repair, then a route of every signal net from its guides), and a second one when the first leaves misses, whose block the final stage streams |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make path-groups` | the path-group report on the routed design with sign-off's parasitics; `make path-groups-selftest` shows it failing on bad inputs |
