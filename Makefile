@@ -37,7 +37,8 @@ PLACE_INPUTS = $(RUN)/floorplan.sha256 $(SETTINGS) $(CONSTRAINTS) $(PLACE_SCRIPT
 CTS_INPUTS = $(RUN)/place.sha256 $(SETTINGS) $(CTS_SCRIPTS)
 ROUTE_INPUTS = $(RUN)/cts.sha256 $(SETTINGS) $(ROUTE_SCRIPTS)
 ECO_INPUTS = $(RUN)/route.sha256 $(SETTINGS) $(ECO_SCRIPTS)
-FINAL_INPUTS = $(RUN)/eco.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
+ECO2_INPUTS = $(RUN)/eco.sha256 $(SETTINGS) $(ECO_SCRIPTS)
+FINAL_INPUTS = $(RUN)/eco2.sha256 $(SETTINGS) $(FINAL_SCRIPTS)
 
 # each stamp holds the digest of its stage's inputs, the previous stamp among them, so a
 # stage is redone when their content changes and not when their dates do
@@ -63,7 +64,7 @@ check_constraints = (pids=""; for mode in flow func shift; do \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in flow func shift; do cat $(WORK)/$(2)_$$mode.out; done; test $$status = 0)
 
-.PHONY: synth floorplan place cts route eco final image image-routed checks early ci-flow function xcheck scan-shift \
+.PHONY: synth floorplan place cts route eco eco2 final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups clock-tree-report signoff
 
 synth:
@@ -94,22 +95,36 @@ route: cts
 		do-route,\
 		cp $(RESULTS)/5_route.odb $(RUN)/routed.odb)
 
-# the ECO rounds on the routed block (flow/scripts/eco.tcl): the first reads the route
-# stage's result (5_3_fillcell.odb), and a second reads the first one's when that one
-# still needs a round (5_4_eco_more); the result takes the place of 5_route.odb for the
-# final stage
+# the ECO rounds on the routed block (flow/scripts/eco.tcl), a stage each, so that a
+# stopped run resumes after the last round that ended: the first reads the route
+# stage's result (5_3_fillcell.odb); the second reads the first one's when that one
+# still needs a round (5_4_eco_more) and otherwise passes it on as it is. The
+# second's result takes the place of 5_route.odb for the final stage.
 ECO_RUN = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_REPORT=$(abspath $(RUN)/eco.txt)
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RUN)/eco.odb,\
 		run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_1 ECO_ROUND=1 ECO_INPUT=5_3_fillcell.odb,\
-		if [ -f $(RESULTS)/5_4_eco_more ]; then \
-			cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_1.odb && \
-			$(ORFS) run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2 ECO_INPUT=5_5_eco_1.odb; \
-		fi && \
-		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
-		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && cat $(RUN)/eco.txt)
+		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco.odb && cat $(RUN)/eco.txt)
 
-final: eco
+eco2: eco
+	@digest=$$(sha256sum $(ECO2_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(RUN)/eco2.odb ] && [ "$$digest" = "$$(cat $(RUN)/eco2.sha256 2>/dev/null)" ]; then \
+		echo "eco2 is up to date"; \
+	else \
+		rm -f $(RUN)/eco2.sha256 && \
+		if [ -f $(RESULTS)/5_4_eco_more ]; then \
+			cp $(RUN)/eco.odb $(RESULTS)/5_5_eco_1.odb && \
+			$(ORFS) run $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2 ECO_INPUT=5_5_eco_1.odb; \
+		else \
+			echo "round 1 left nothing to repair: no second round" && \
+			cp $(RUN)/eco.odb $(RESULTS)/5_4_eco.odb; \
+		fi && \
+		cp $(RESULTS)/5_4_eco.odb $(RUN)/eco2.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && cat $(RUN)/eco.txt && \
+		echo $$digest > $(RUN)/eco2.sha256; \
+	fi
+
+final: eco2
 	$(call stage,final,$(FINAL_INPUTS),$(RUN)/final.gds,\
 		do-finish do-gds,\
 		cp $(RESULTS)/6_final.odb $(RUN)/final.odb && cp $(RESULTS)/6_final.gds $(RUN)/final.gds)
