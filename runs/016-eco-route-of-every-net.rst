@@ -40,7 +40,57 @@ global placement    5:12                      9:42
 placement resize    2:38                      4:46
 clock tree          9:14                      15:58
 global route        15:31                     31:24
-detailed route      1:54:30 (iteration 0:     ROUTE_TIME (iteration 0: 37:58,
-                    22 min)                   iteration 1: about 50 min)
+detailed route      1:54:30 (iteration 0:     2:47:13 (iterations 0 to 3:
+                    22 min)                   38, 51, 39 and 20 min)
 ==================  ========================  ==========================
 
+The detailed route ended as run 013's did, with the same violations after each iteration (29,351,
+3,663, 2,617, 91, 10, 8, 8 and 0) and 702,412 um of wire, so the route stage is repeatable from
+a clean build at these thread counts, also on another machine.
+
+The round's repair
+------------------
+
+``make eco NUM_CORES=14`` at commit 340d0b5 read the route stage's block, extracted in a session
+of its own, as run 014 did (``build/chiemsee_pau/eco.txt``)::
+
+    [INFO FLW-0980] before   setup      6.5 ps  hold   -8.4 ps  hold misses 146  slew misses 0  capacitance misses 0
+    [INFO RSZ-0034] Found 34 slew violations.
+    [INFO RSZ-0038] Inserted 45 buffers in 31 nets.
+    [INFO RSZ-0046] Found 2196 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1873 hold buffers.
+    [INFO RSZ-0033] No hold violations found.                 (the buffer pass, 30 ps of setup margin)
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.  (under 7 ps; one cell swapped to a faster Vt)
+    [INFO RSZ-0034] Found 7 slew violations.                  (after the hold repair)
+    [INFO FLW-0980] round 1: cells 1918 new, 4 resized or moved, 0 removed; 3812 nets with new guides
+    [INFO FLW-0980] route of every signal net from its guides: 84963 nets
+
+The hold aim of 7 ps took 2,196 endpoints and 1,873 hold buffers, where run 014's aim of 4 ps
+took about 1,000 new cells. The repair, on the extracted wires of the block and estimates for
+the new ones, read hold at +7.0 ps and setup at +15.2 ps when it ended.
+
+After the repair the block holds 85,393 cells (tap cells and macros aside; 4,342 delay cells
+HB*, 9,914 buffers), against 83,475 after the route stage of run 013.
+
+The round's route
+-----------------
+
+The route of all 84,963 signal nets started at 02:55 on 14 threads; its first iteration was at
+90 % with 15,315 violations after 31 min, the route stage's course. This record was written
+while it ran: its end, its markers, the block's slack on extracted wires and whether the round
+asks for a second round are not measured here.
+
+The stage as run: the make process that ran this round was stopped about ten minutes into the
+route by a process match in a watcher script of this run (it matched its own command line); the
+round's OpenROAD session went on unharmed, and a script of this run makes the stage's copy and
+stamp when that session ends, as the recipe of commit db859c5 makes them (``eco.odb`` and
+``eco.sha256``), if its log holds no error.
+
+Not done in this run: the end of the round's route, the second round, the final stage,
+sign-off, a clean-clone run of the last commit and ``signoff run --record``. At this machine's
+pace the route stage takes 2 h 47 min and a round about 3 h, and the final stage with sign-off
+about an hour more.
+
+Next: ``make signoff SIGNOFF_CORES=14`` on this build folder (``eco2`` passes the round's block
+on or runs a second round, then the final stage and sign-off), and judge the round's route by
+sign-off's routing, DRC and slack.

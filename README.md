@@ -19,7 +19,9 @@ that it held. Run 015 added a clean-up stage after each round, which checks the 
 with the router's own rule check and routes the nets of its markers again among ordinary wires;
 in run 015 it stopped three times on pins that the router found without an access point, and
 the stage failed there. The ECO round now routes every signal net again from its guides after
-its repair, in place of the clean-up; no run of that stage is recorded yet. Each item that fails in run 014 is a row
+its repair, in place of the clean-up; run 016 rebuilt the stages up to route on a new machine
+with run 013's results and started such a round, whose route had not ended when its record was
+written. Each item that fails in run 014 is a row
 of `signoff/pending`, and the open items are listed under Status below.
 
 ## Targets and results
@@ -79,7 +81,9 @@ iteration and 5,260 after the second, then stopped in the third on another pin o
 had read as routed (two D pins, then two output pins of one macro), and after three stops the
 stage failed (FLW-0991). The clean-up is gone: each round now gives the changed nets new guides
 and routes every signal net again from its guides, as the route stage does (run 015, Next), and
-a second round follows when the first leaves misses; no run of that stage is recorded yet.
+a second round follows when the first leaves misses. In run 016 the first round, aimed at 7 ps,
+added 1,918 cells (1,873 hold buffers for 2,196 endpoints) and routed all 84,963 signal nets
+again; its route had not ended when the record was written, so nothing of it is measured yet.
 Each failing item is a row of `signoff/pending`.
 
 - Hold: in run 012 one scan link from the match queue to force bank 3 misses by 1.3 ps at SS,
