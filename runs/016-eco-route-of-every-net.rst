@@ -75,13 +75,15 @@ HB*, 9,914 buffers), against 83,475 after the route stage of run 013.
 The round's route
 -----------------
 
-The route of all 84,963 signal nets started at 02:55 on 14 threads; its first iteration was at
-90 % with 15,315 violations after 31 min, the route stage's course. This record was written
+The route of all 84,963 signal nets started at 02:55 on 14 threads. Its first iteration left
+29,441 violations after about 40 min (the route stage: 29,351 after 38 min)::
+
+    [INFO DRT-0199]   Number of violations = 29441. This record was written
 while it ran: its end, its markers, the block's slack on extracted wires and whether the round
 asks for a second round are not measured here.
 
 The stage as run: the make process that ran this round was stopped about ten minutes into the
-route by a process match in a watcher script of this run (it matched its own command line); the
+route by a process match in a watcher script of this run (its pattern matched the shell command that started it); the
 round's OpenROAD session went on unharmed, and a script of this run makes the stage's copy and
 stamp when that session ends, as the recipe of commit db859c5 makes them (``eco.odb`` and
 ``eco.sha256``), if its log holds no error.
