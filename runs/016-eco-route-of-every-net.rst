@@ -78,9 +78,16 @@ The round's route
 The route of all 84,963 signal nets started at 02:55 on 14 threads. Its first iteration left
 29,441 violations after about 40 min (the route stage: 29,351 after 38 min)::
 
-    [INFO DRT-0199]   Number of violations = 29441. This record was written
-while it ran: its end, its markers, the block's slack on extracted wires and whether the round
-asks for a second round are not measured here.
+    [INFO DRT-0199]   Number of violations = 29441.
+    [INFO DRT-0199]   Number of violations = 3855.      (iteration 1, 58 min; the route stage: 3,663 after 51)
+    [INFO DRT-0267] cpu time = 12:39:26, elapsed time = 00:58:28, memory = 35603.95 (MB), peak = 40224.30 (MB)
+
+This record was written while the route ran: its end, its markers, the block's slack on
+extracted wires and whether the round asks for a second round are not measured here. At the
+route stage's pace the route ends about 3 h 20 min after it started, later than this run could
+last, so the round's block is not written in this run and the next run routes it again (the
+stage has no stamp until it ends). Its peak of 40.2 GB, of the machine's 47, leaves no room for
+a second OpenROAD session of any size beside it.
 
 The stage as run: the make process that ran this round was stopped about ten minutes into the
 route by a process match in a watcher script of this run (its pattern matched the shell command that started it); the
