@@ -100,6 +100,12 @@ sign-off, a clean-clone run of the last commit and ``signoff run --record``. At 
 pace the route stage takes 2 h 47 min and a round about 3 h, and the final stage with sign-off
 about an hour more.
 
+Noticed and left as it is: ``eco.tcl`` deletes ``5_4_eco_more`` only on the path that repairs,
+so when a round finds nothing to repair, a flag left by an earlier round in the same build folder
+stays, and ``eco2`` then runs a round that finds nothing and passes the block on, at the cost of
+one extraction. A change to ``eco.tcl`` would make this run's round start again, so the script
+is left unchanged until the round's result is read.
+
 Next: ``make signoff SIGNOFF_CORES=14`` on this build folder (``eco2`` passes the round's block
 on or runs a second round, then the final stage and sign-off), and judge the round's route by
 sign-off's routing, DRC and slack.
