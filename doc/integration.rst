@@ -299,22 +299,12 @@ also an estimate (their typical view plus the specification's 1.5 mW for each po
 2.5 mW for each force macro), and with it the block's static drop. No port path passes through a
 macro, so the port budgets and the timing models do not rest on these views.
 
-Not signed off
+Sign-off state
 --------------
 
-The block is not signed off. In run 012 sign-off stayed open on hold and on data slew,
-and every other check passed:
-
-- Hold misses by 1.3 ps at SS, 0.6 ps at TT and 4.0 ps at FF on one to five scan links, in func
-  and in shift. The worst is the link from match_queue.body_record[10][54] to
-  force_bank[3].pipeline.written_value[63], whose capture clock comes 46 ps after its launch
-  clock.
-- Data slew exceeds 320 ps at 106 pins at SS (102 at TT, 110 at FF), most of them the 109 loads
-  of one placement buffer (369 ps at SS, 387 ps at FF).
-
-The worst of each lies inside the block, between registers. The views of run 012 carry these
-misses. The later run 013 cleared the slew misses, but its ECO round left a block that fails
-routing, DRC and LVS, so its views are not for hand-off. The ECO round of run 014 came to
--1.3 ps of setup and -0.7 ps of hold at sign-off, but left routing markers and DRC misses
-between the nets that it routed and those that it held, and the clean-up of run 015 did not
-end, so neither block is for hand-off either.
+The views built by ``make signoff`` in run 017 come from the block's first SIGNOFF PASS
+(setup +15.9 ps at SS, hold +3.5 ps at FF, no routing or DRC marker, ``signoff/pending``
+empty). That block was built in one build folder across two runs (stages up to route at commit
+58c3482, the rest at commit a0c9fb1, with the same inputs of those stages), not yet from a
+clean clone at one commit, and release 1.0 waits for such a run. The views of run 012 carry
+hold misses of up to 4.0 ps at FF and 106 data slew misses and are not for hand-off.

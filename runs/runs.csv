@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells
 012,9970d42,signoff,21.0,0.0,-4.0,0.00%,0,29437,92972
 013,f796dfe,eco,-9.7,,-5.7,0.00%,0,29437,84056
 014,988a811,signoff,-1.26,,-0.71,0.00%,954,29437,84480
+017,a0c9fb1,signoff,15.9,0.0,3.5,0.00%,0,29437,85393
