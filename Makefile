@@ -25,10 +25,10 @@ CHECK_SCRIPTS = flow/scripts/check_constraints.tcl flow/scripts/check_supplies.t
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl floorplan_size.tcl floorplan.tcl \
 	scan_swap.tcl macro_placement.tcl check_macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = flow/scripts/place_fanout.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_file.tcl flow/scripts/place_repair.tcl
-CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl clock_leaves.tcl port_clocks.tcl \
+CTS_SCRIPTS = $(addprefix flow/scripts/,clock_tree_post.tcl clock_tree_pre.tcl clock_gates.tcl clock_leaves.tcl port_clocks.tcl \
 	scan_leaves.tcl scan_chain_file.tcl)
 ROUTE_SCRIPTS = flow/scripts/route_layers.tcl flow/scripts/global_route_post.tcl
-ECO_SCRIPTS = flow/scripts/eco.tcl
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 FINAL_SCRIPTS =
 
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SETTINGS) flow/constraints/chiemsee_pau_func.sdc $(SYNTH_SCRIPTS)
@@ -64,7 +64,7 @@ check_constraints = (pids=""; for mode in flow func shift; do \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in flow func shift; do cat $(WORK)/$(2)_$$mode.out; done; test $$status = 0)
 
-.PHONY: synth floorplan place cts route eco eco2 final image image-routed checks early ci-flow function xcheck scan-shift \
+.PHONY: synth floorplan place cts route route-markers eco eco2 final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups clock-tree-report signoff
 
 synth:
@@ -211,6 +211,13 @@ scan-shift-selftest: final
 # the function checks run beside the flow, which is the longer of the two
 ci:
 	$(MAKE) -j 3 -O function xcheck ci-flow NUM_CORES=8
+
+# where the detailed router's markers of one iteration lie and of which kind
+# (ITERATION 0 is the first); a report, which judges nothing
+ITERATION ?= 0
+route-markers: route
+	openroad -python -no_init -exit scripts/route_markers.py $(RUN)/routed.odb \
+		$(WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)/5_route_drc.rpt-$(ITERATION).rpt
 
 # layout picture of the placed design
 image: place

@@ -421,7 +421,10 @@ trunk is routed on M4 to M7.
        40 um reach keeps them short enough for their layer not to matter
    * - clock gates
      - ICGx1, one for each enable that Yosys finds on four flops or more (166 on core_clk at
-       8 lanes). The builder takes the gates' clock pins as sinks of the trunk, builds a tree
+       8 lanes). Before the tree is built, each gate's registers are split into groups of at
+       most 96 within 40 um of their median; each further group gets a copy of the gate on the
+       same clock, enable and test enable, and each gate stands at its group's median (about
+       500 gates). The builder takes the gates' clock pins as sinks of the trunk, builds a tree
        below each gate's output and balances the gated and free branches with delay buffers.
        scan_en drives every gate's test enable
    * - memories
@@ -441,7 +444,8 @@ trunk is routed on M4 to M7.
        memories at SS, TT and FF on the routed block, with sign-off's parasitics
 
 A clock gate sits one subtree above its registers, so its clock arrives earlier than theirs
-by the insertion delay of that subtree. Its enable must then arrive before the gate's own
+by the insertion delay of that subtree (the gate lead, which make clock-tree-report states at
+each corner). The copies keep that subtree to about one leaf level. Its enable must then arrive before the gate's own
 clock, which is why the stall copies drive the gates of their own region (see Stall).
 
 Resets

@@ -88,7 +88,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 10
+# the route stage's arguments as the flow gives them, with a marker report after
+# every iteration, so that the first iteration's markers can be read by place
+# and kind (the flow's default writes every fifth)
+export DETAILED_ROUTE_ARGS = -droute_end_iter 10 -verbose 1 -drc_report_iter_step 1
 
-# ECO round on the routed block (flow/scripts/eco.tcl), on extracted wires
-export ECO_HOLD_MARGIN = 2
-export ECO_SETUP_MARGIN = 0
+# the ECO rounds on the routed block keep their aims in flow/scripts/eco.tcl

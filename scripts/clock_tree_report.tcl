@@ -111,3 +111,43 @@ if {$corner eq "SS"} {
   puts [format "leaf reach %-3s %d register clock pins, farthest %.1f um from its driver, %d beyond %d um %s" \
     $corner $pins $farthest [llength $beyond] $reach [lrange $beyond 0 4]]
 }
+
+# clock gates ahead of their registers
+# a gate's enable must arrive by the gate's own clock, which leads the clock of
+# its registers by the subtree below the gate: the lead of each gate is the
+# median arrival of its registers less the gate's own, late rise
+set leads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set arrivals {}
+  set waiting [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $waiting]} {
+    set net [lindex $waiting end]
+    set waiting [lrange $waiting 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend waiting [[$sink findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend arrivals [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    fail "clock gate [$inst getName] clocks no register"
+  }
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set own [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  lappend leads [list [expr {$median - $own}] [$inst getName] [llength $arrivals]]
+}
+if {![llength $leads]} {
+  fail "no clock gate found"
+}
+set leads [lsort -real -index 0 $leads]
+set values [lmap lead $leads {lindex $lead 0}]
+puts [format "gate lead %-3s %d clock gates, their registers clocked after the gate by %.1f ps at the median, %.1f ps at most (%s, %d registers)" \
+  $corner [llength $leads] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end] \
+  [lindex [lindex $leads end] 1] [lindex [lindex $leads end] 2]]

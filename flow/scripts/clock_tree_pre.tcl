@@ -24,3 +24,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 970 "[expr {[llength $::macro_clock_pins] / 2}] macro clock pins held off the tree"
+
+# clock gates beside their registers
+source [file join [file dirname [info script]] clock_gates.tcl]

@@ -1,14 +1,18 @@
 # ECO round on the routed block
 # The flow repairs slew, capacitance and hold against estimated wires. A round
 # measures them on the extracted wires of the routed block that it reads
-# (ECO_INPUT), repairs what misses, gives the changed nets new guides by an
-# incremental global route, and routes every signal net again in detail from
-# its guides, as the route stage does. It writes 5_4_eco_more when the block
-# that it wrote, extracted again, still needs a round; the Makefile then runs
-# a second round on it (ECO_ROUND numbers the files). With nothing to repair
-# the block is written as it came.
+# (ECO_INPUT). It first swaps cells on the missing paths to another
+# threshold-voltage flavor (eco_swap.tcl), which moves no wire. What the swaps
+# leave, it repairs with new cells, gives the changed nets new guides by an
+# incremental global route, routes every signal net again in detail from its
+# guides, as the route stage does, and swaps once more on the extracted
+# result. It writes 5_4_eco_more when its block still needs a round; the
+# Makefile then runs a second round on it (ECO_ROUND numbers the files). With
+# nothing to repair the block is written as it came.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::round $::env(ECO_ROUND)
+# a flag that an earlier round left goes first, whatever this round finds
+file delete $::env(RESULTS_DIR)/5_4_eco_more
 load_design $::env(ECO_INPUT) 5_route.sdc
 
 # the constraints against the built tree, as after the clock tree stage
@@ -62,8 +66,7 @@ proc extract {odb name} {
 # such a route, hence the aim of 7 ps.
 # the hold repair's own setup margins, for delay cells and for buffers, are
 # explained where it runs.
-# these stand here and not in the flow's settings, which every stage reads:
-# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN there are no longer read.
+# these stand here and not in the flow's settings, which every stage reads.
 set ::hold_margin 7
 set ::setup_margin 7
 set ::hold_floor 1
@@ -84,9 +87,30 @@ proc measure {when} {
     || $setup * 1e12 < $::setup_floor}]
 }
 
+# Vt swaps, which move no wire, come first in a round and again after its
+# route. aims in ps: with no route after them, the swaps keep 3 ps of hold and
+# setup, where sign-off read within 1 ps of the round's slack on the same
+# wires (run 014), and a cell is tried only where the other check has 15 ps.
+source [file join [file dirname [info script]] eco_swap.tcl]
+set ::swap_hold_aim 3
+set ::swap_setup_aim 3
+set ::swap_guard 15
+proc swaps {when} {
+  swap_round hold $::swap_hold_aim $::swap_setup_aim $::swap_guard
+  swap_round setup $::swap_setup_aim $::swap_hold_aim $::swap_guard
+  return [measure $when]
+}
+
 extract $::env(RESULTS_DIR)/$::env(ECO_INPUT) 5_4_eco_before_$::round
 if {![measure before]} {
   note "nothing to repair: the block is written as it came"
+  close $summary
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  return
+}
+if {![swaps "swaps"]} {
+  note "the swaps repaired the block: no cell added and no wire routed again"
   close $summary
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
@@ -303,12 +327,17 @@ proc repair_round {round} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_round$round
-  return [measure "round $round"]
+  if {![measure "round $round"]} {
+    return 0
+  }
+  set needed [swaps "round $round swaps"]
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  return $needed
 }
 
 # one round a session: a second detailed route in one session stopped with
 # DRT-0053 in run 014
-file delete $::env(RESULTS_DIR)/5_4_eco_more
 if {[repair_round $::round]} {
   note "round $::round: the block needs another round"
   close [open $::env(RESULTS_DIR)/5_4_eco_more w]
