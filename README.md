@@ -16,7 +16,10 @@ again from its guides without a violation, and left setup +15.9 ps at SS and hol
 It is not yet a clean-clone run at one commit: its stages up to route were built in run 016 at
 commit 58c3482 and the rest at commit a0c9fb1, whose inputs of those stages are the same, in one
 build folder. From a clean clone the chain takes about 9 hours on this machine, longer than a
-session, which is the main item open (Status below).
+session, which is the main item open (Status below). Commit cfadac2 changes every stage's
+inputs after run 017 (Vt swaps first in the ECO round with RVT loaded for them, clock gate copies
+beside their registers, the router's markers kept after every iteration); no stage has run at
+it yet, so run 017's block and figures stand for commit a0c9fb1 and not for the current one.
 
 ## Targets and results
 
@@ -65,18 +68,21 @@ Open, by class, after run 017:
   2 h 47 min is its route of every signal net. Measured beside run 017 and not yet part of the
   flow: Vt swaps alone (SLVT to LVT, LVT to RVT, no new cell and no route) took the route
   stage's block from hold -8.4 ps to +1.9 ps in about 10 minutes (818 cells), which would
-  shorten the chain to about 5 h 40 min. Sign-off has not read a block repaired that way.
+  shorten the chain to about 5 h 40 min. The ECO round runs them first since commit cfadac2;
+  sign-off has not read a block repaired that way.
 - Hold margin at the route stage: the routed block reads hold 1.2 ps worse than the global route
   estimate at the median and 6.1 ps worse at the 1st percentile of the endpoints near the margin,
   mostly from the clock (run 017); the ECO round repairs the rest.
 - Clock tree: register skew 73.2 ps at SS, 52.9 ps at TT and 45.4 ps at FF (`make
   clock-tree-report`, run 017), within the plan's 100 ps, and no register clock pin beyond 40 um
-  from its leaf buffer. The 166 clock gates are not copied beside their registers: a gate's
+  from its leaf buffer. In run 017 the 166 clock gates were not copied beside their registers: a gate's
   registers are clocked 128.7 ps after it at the median at SS. Groups of at most 96 registers
   within 40 um, a gate copy for each, took that to 88.9 ps on placement estimates and the tree
-  stage's hold buffers from 2,483 to 1,295 (run 017, tree stage only).
+  stage's hold buffers from 2,483 to 1,295 (run 017, tree stage only); commit cfadac2 builds
+  the copies in the tree stage.
 - Flow run time: the first route iteration leaves about 29,400 violations, most of them
-  end-of-line and recheck markers on M2 and M3; where they lie has not been read. CI passed in
+  end-of-line and recheck markers on M2 and M3; where they lie has not been read (the route
+  stage keeps every iteration's markers since commit cfadac2). CI passed in
   2,781 s at the last commit on this machine, above its 20-minute aim (1,169 s on the earlier
   machine at commit 42ccf1b).
 - Size: 75,340 cells after synthesis and 85,393 placed (run 017), against the planned 50,000
@@ -89,7 +95,8 @@ Open, by class, after run 017:
 |---|---|
 | `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make synth floorplan place cts route eco eco2 final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: repair, then a route of every signal net from its guides), and `eco2` a second one when the first leaves misses, whose block the final stage streams; each round is a stage of its own, so a stopped run resumes after the last round that ended |
+| `make synth floorplan place cts route eco eco2 final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: Vt swaps that move no wire, and for what they leave a repair with new cells, a route of every signal net from its guides and swaps again), and `eco2` a second one when the first leaves misses, whose block the final stage streams; each round is a stage of its own, so a stopped run resumes after the last round that ended |
+| `make route-markers ITERATION=0` | where the router's markers of one iteration lie, by kind, layer, region and 20 um tile (`scripts/route_markers.py`) |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make path-groups` | the path-group report on the routed design with sign-off's parasitics; `make path-groups-selftest` shows it failing on bad inputs |
