@@ -64,7 +64,7 @@ check_constraints = (pids=""; for mode in flow func shift; do \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in flow func shift; do cat $(WORK)/$(2)_$$mode.out; done; test $$status = 0)
 
-.PHONY: synth floorplan place cts route route-markers eco eco2 final image image-routed checks early ci-flow function xcheck scan-shift \
+.PHONY: synth floorplan place global-place ci-checks ci-early cts route route-markers eco eco2 final image image-routed checks early ci-flow function xcheck scan-shift \
 	scan-shift-selftest ci clean path-groups clock-tree-report signoff
 
 synth:
@@ -84,6 +84,16 @@ place: floorplan
 		cp $(RESULTS)/3_place.odb $(RUN)/placed.odb && cp $(RESULTS)/scan_chains.txt $(RUN)/scan_chains.txt && \
 		cp $(RESULTS)/scan_chains.txt $(RUN)/scan_chains_placed.txt && \
 		$(call check_constraints,$(RUN)/placed.odb,3_check))
+
+# continuous integration's share of the place stage: global placement, whose hook stitches
+# the scan chains, and the constraint checks on its database; sizing and legalisation run
+# in the place stage of make signoff
+global-place: floorplan
+	$(call stage,global_place,$(PLACE_INPUTS),$(RUN)/global_placed.odb,\
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+		cp $(RESULTS)/3_3_place_gp.odb $(RUN)/global_placed.odb && \
+		cp $(RESULTS)/scan_chains.txt $(RUN)/scan_chains_global.txt && \
+		$(call check_constraints,$(RUN)/global_placed.odb,3_check_global))
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RUN)/cts.odb,\
@@ -130,15 +140,25 @@ final: eco2
 		cp $(RESULTS)/6_final.odb $(RUN)/final.odb && cp $(RESULTS)/6_final.gds $(RUN)/final.gds)
 
 # targets of the floorplan and the placed design, then the path groups at SS and FF
+# arguments: placed and stitched database, its chain file
+placed_checks = openroad -python -exit scripts/check_targets.py --floorplan $(RUN)/floorplan.odb --placed $(1) \
+		--netlist $(RUN)/synth.v --config flow/config.mk --chains $(2) && \
+	PATH_GROUPS_ODB=$(1) openroad -no_init -exit -threads $(NUM_CORES) scripts/path_groups.tcl
+
 checks: place
-	openroad -python -exit scripts/check_targets.py --floorplan $(RUN)/floorplan.odb --placed $(RUN)/placed.odb \
-		--netlist $(RUN)/synth.v --config flow/config.mk --chains $(RUN)/scan_chains_placed.txt
-	PATH_GROUPS_ODB=$(RUN)/placed.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/path_groups.tcl
+	$(call placed_checks,$(RUN)/placed.odb,$(RUN)/scan_chains_placed.txt)
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(RUN)/placed.odb --out build/signoff_early -j 4
 
-ci-flow: place checks early
+# the same checks and the early sign-off on the globally placed database, for CI
+ci-checks: global-place
+	$(call placed_checks,$(RUN)/global_placed.odb,$(RUN)/scan_chains_global.txt)
+
+ci-early: global-place
+	signoff run signoff/$(DESIGN).toml --early $(RUN)/global_placed.odb --out build/signoff_early_global -j 4
+
+ci-flow: global-place ci-checks ci-early
 
 # path groups on the routed design, with sign-off's parasitics
 SIGNOFF_OUT := build/signoff/$(DESIGN)

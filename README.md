@@ -82,9 +82,12 @@ Open, by class, after run 017:
   the copies in the tree stage.
 - Flow run time: the first route iteration leaves about 29,400 violations, most of them
   end-of-line and recheck markers on M2 and M3; where they lie has not been read (the route
-  stage keeps every iteration's markers since commit cfadac2). CI passed in
-  2,781 s at the last commit on this machine, above its 20-minute aim (1,169 s on the earlier
-  machine at commit 42ccf1b).
+  stage keeps every iteration's markers since commit cfadac2). CI took 2,781 s at commit
+  cfadac2 on this machine, through the whole place stage. Since then it stops after global
+  placement (sizing and legalisation run in `make signoff`), and took 1,794 s on this machine
+  with a `make signoff` running beside it: synthesis 5 min, floorplan 7 min, global placement
+  and its checks 14 min, then `signoff run --early` 4 min, with the bench, coverage and mutants
+  (13 min) beside them. That is still above the 20-minute aim.
 - Size: 75,340 cells after synthesis and 85,393 placed (run 017), against the planned 50,000
   (the specification, section Size, corrects the plan unit by unit).
 - Mutants: the bars pass, with two survivors listed in `tb/README.rst`.
@@ -94,7 +97,7 @@ Open, by class, after run 017:
 | command | what it does |
 |---|---|
 | `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
-| `make ci` | the test command of continuous integration (`.ci/run` calls it) |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` and the reset simulation beside the flow through global placement (`make global-place`, whose hook stitches the scan chains), the targets and path groups on its database (`make ci-checks`) and `signoff run --early` on it (`make ci-early`) |
 | `make synth floorplan place cts route eco eco2 final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: Vt swaps that move no wire, and for what they leave a repair with new cells, a route of every signal net from its guides and swaps again), and `eco2` a second one when the first leaves misses, whose block the final stage streams; each round is a stage of its own, so a stopped run resumes after the last round that ended |
 | `make route-markers ITERATION=0` | where the router's markers of one iteration lie, by kind, layer, region and 20 um tile (`scripts/route_markers.py`) |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
