@@ -232,9 +232,11 @@ scan-shift-selftest: final
 ci:
 	$(MAKE) -j 3 -O function xcheck ci-flow NUM_CORES=8
 
-# where the detailed router's markers of one iteration lie and of which kind
-# (ITERATION 0 is the first); a report, which judges nothing
-ITERATION ?= 0
+# where the detailed router's markers of one iteration lie and of which kind; a
+# report, which judges nothing. the router writes a report after every iteration
+# but the first (iteration 0), whose markers are only counted in the log, so
+# ITERATION 1 is the earliest that can be read
+ITERATION ?= 1
 route-markers: route
 	openroad -python -no_init -exit scripts/route_markers.py $(RUN)/routed.odb \
 		$(WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)/5_route_drc.rpt-$(ITERATION).rpt

@@ -1,7 +1,8 @@
 """Where the detailed router's markers of one iteration lie, and of which kind.
 
 Run with OpenROAD's Python on the routed block and one of the router's marker
-reports (make route-markers ITERATION=0 reads the first iteration's):
+reports (make route-markers ITERATION=1 reads the second iteration's; the
+router writes none after the first):
 
     openroad -python -exit scripts/route_markers.py BLOCK.odb REPORT
 

@@ -1,0 +1,101 @@
+018: ``make signoff`` from a clean clone at commit 2ebd88a
+=========================================================
+
+A fresh clone of the repository at commit 2ebd88a, with ``build/`` a link to an empty folder,
+ran ``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` from 14:44 UTC. This is the first build of
+commit cfadac2's flow (clock gate copies in the tree stage, a marker report after every route
+iteration, Vt swaps first in the ECO round), and the first ``make signoff`` that starts from
+an empty build folder since the lane count was set to 8. CI ran once beside it (section CI).
+
+Stages
+------
+
+Times from the stage logs (``build/orfs/logs``), 14 threads; the place stage ran beside CI's
+own synthesis and placement.
+
+==========================  ==========  ======================================================
+stage                       time        result
+==========================  ==========  ======================================================
+synthesis                   3 min 20 s  75,350 cells (equal to the build of commit cfadac2)
+floorplan                   3 min 40 s  20,811 flops swapped for scan flops, 54 % utilization
+place                       24 min 40 s global placement 10 min 50 s, sizing 5 min 26 s,
+                                        legalisation 7 min 39 s
+tree                        17 min 15 s 166 clock gates with 333 copies, 499 at their
+                                        registers' median; 1,295 hold buffers; scan links
+                                        across leaves 18,497 of 20,795 before, 4,503 after;
+                                        setup +9.1 ps, hold +0.9 ps (placement estimates)
+global route                33 min 12 s no overflow on M2 to M7 (M2 56.2 %, M3 55.2 % used);
+                                        888,664 um; setup +10.1 ps, hold +0.8 ps
+detailed route              not ended when this record was written (below)
+==========================  ==========  ======================================================
+
+The tree stage repeated the trial of run 017 (the same hold buffers, links and slacks), so
+the gate copies of commit cfadac2 behave as measured there.
+
+Detailed route
+--------------
+
+Violations after each iteration (``5_2_route.log``)::
+
+    [INFO DRT-0199]   Number of violations = 31412.    (iteration 0, 50 min 41 s)
+    [INFO DRT-0199]   Number of violations = 4285.     (iteration 1, 1 h 28 min 45 s)
+    [INFO DRT-0199]   Number of violations = 2947.     (iteration 2, 1 h 12 min 38 s)
+
+Run 017's route of every net gave 29,441, 3,855 and 2,579 after the same iterations in 40, 55
+and 41 minutes. The second and third iterations here took 1 h 29 min and 1 h 13 min, with peak
+memory 35.5 GB; the further iterations had not ended when this record was written.
+
+Iteration 0's markers by kind and layer (the log's table): end-of-line keep-out 6,153 on M2,
+recheck 5,401 on M2 and 3,654 on M3, metal spacing 1,843 on M3 and 1,451 on M4, shorts 1,384
+on M2. The router writes a marker report after every iteration but the first, so commit
+cfadac2's ``-drc_report_iter_step 1`` gives no file for iteration 0 (its comment in
+``flow/config.mk`` says otherwise; the route-markers target reads iteration 1 by default
+since this run). Iteration 1's report, read with ``scripts/route_markers.py`` against the
+global-route block of the same placement::
+
+    4285 markers in 5_route_drc.rpt-1.rpt
+          948  Lef58EolKeepOut on M2
+          655  Metal Spacing on M3
+          455  Recheck on M2
+          289  Recheck on M3
+          257  Lef58EolKeepOut on M4
+    by region (markers per 1,000 um2 of the region's free core):
+          285  beside a macro              3450 um2    82.6
+            0  beside the keep-out          256 um2     0.0
+           94  beside the east edge         740 um2   127.0
+          355  beside another edge         4015 um2    88.4
+         3551  rest of the core           18476 um2   192.2
+    tiles of 20 um with the most markers (cell density of the tile):
+          235  x  121.1 to  141.1, y   61.1 to   81.1  69.5%
+          216  x  101.1 to  121.1, y   21.1 to   41.1  74.9%
+          155  x  101.1 to  121.1, y   61.1 to   81.1  67.5%
+          153  x   61.1 to   81.1, y   61.1 to   81.1  71.7%
+
+Neither the macros' pins, the keep-out's edge nor the east pins stand out. The markers follow
+the cells' local density: counted per 20 um tile (a script outside the repository, on the same
+two files), tiles of 55 to 65 % cell density hold 49 to 61 markers each, tiles of 65 to 70 %
+hold 95 (18 tiles) and tiles of 70 to 75 % hold 139 (6 tiles); the 24 tiles above 65 % hold
+2,543 of the 4,285 markers. They lie in the band from y = 21 to 81 um and x = 61 to 181 um.
+Global placement aims at a density of 0.64, which its timing mode raised to 0.654, and the
+tree's and repairs' cells come on top. A lower local density there (a lower target, or
+padding for the cells of that band) is the fix that these figures point to; it changes every
+stage from placement on and has not been tried.
+
+What had not run when this record was written
+---------------------------------------------
+
+The rest of the route stage, the ECO round, the final stage, ``signoff run`` and the project's
+checks on the routed block (path groups, clock tree report, views, scan shift, reset
+simulation) had not ended when this record was written, at 20:10 UTC. This record is extended
+by them, or says where the run stopped.
+
+CI
+--
+
+``make ci`` ran once at commit 2ebd88a's flow with the CI target of commit beeb4f3 (through
+global placement) in a worktree with its own empty build folder, from 15:01 UTC, beside this
+run's synthesis, placement and tree stages, and passed in 1,794 s: synthesis 5 min 24 s,
+floorplan 7 min, global placement with its constraint checks 13 min 40 s, then the targets,
+the path groups and ``signoff run --early`` side by side in 3 min 46 s (``SIGNOFF PARTIAL``,
+5 passed). The bench, coverage and mutants ran beside the flow in about 13 minutes (mutants
+498 s). At commit cfadac2, through the whole place stage, CI took 2,781 s on this machine.

@@ -15,11 +15,12 @@ round on the extracted routed block repaired hold with 1,918 new cells, routed e
 again from its guides without a violation, and left setup +15.9 ps at SS and hold +3.5 ps at FF.
 It is not yet a clean-clone run at one commit: its stages up to route were built in run 016 at
 commit 58c3482 and the rest at commit a0c9fb1, whose inputs of those stages are the same, in one
-build folder. From a clean clone the chain takes about 9 hours on this machine, longer than a
-session, which is the main item open (Status below). Commit cfadac2 changes every stage's
-inputs after run 017 (Vt swaps first in the ECO round with RVT loaded for them, clock gate copies
-beside their registers, the router's markers kept after every iteration); no stage has run at
-it yet, so run 017's block and figures stand for commit a0c9fb1 and not for the current one.
+build folder. Commit cfadac2 changes every stage's inputs after run 017 (Vt swaps first in the
+ECO round with RVT loaded for them, clock gate copies beside their registers, the router's
+markers kept after every iteration). Run 018 builds that flow from a clean clone at commit
+2ebd88a; its record in `runs/` gives the stages that had ended when it was written, and until
+its sign-off has run, run 017's block and figures stand for commit a0c9fb1 and not for the
+current one.
 
 ## Targets and results
 
@@ -61,15 +62,17 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 156.600 um, 1.198 wide to 1 tall with a 1.08 um margin, within the outline bound of the limits.
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
-Open, by class, after run 017:
+Open, by class, after runs 017 and 018:
 
-- Clean clone: `make signoff` from a clean clone at one commit has not run to its end. At this
-  machine's pace the route stage takes 3 h 20 min and the ECO round about 3 h 40 min, of which
-  2 h 47 min is its route of every signal net. Measured beside run 017 and not yet part of the
-  flow: Vt swaps alone (SLVT to LVT, LVT to RVT, no new cell and no route) took the route
-  stage's block from hold -8.4 ps to +1.9 ps in about 10 minutes (818 cells), which would
-  shorten the chain to about 5 h 40 min. The ECO round runs them first since commit cfadac2;
-  sign-off has not read a block repaired that way.
+- Clean clone: `make signoff` from a clean clone at one commit has not run to its end. Run 018
+  started one at commit 2ebd88a with an empty build folder (the first build of commit
+  cfadac2's flow); its record holds every stage that had ended when it was written. Its tree
+  stage built the clock gate copies as measured in run 017, and its route stage took 50 min
+  for the first iteration and 1 h 29 min for the second, slower than run 017's route. Vt swaps
+  alone (SLVT to LVT, LVT to RVT, no new cell and no route) took run 016's route-stage block
+  from hold -8.4 ps to +1.9 ps in about 10 minutes (818 cells, measured beside run 017); the
+  ECO round runs them first since commit cfadac2, and sign-off has not yet read a block
+  repaired that way.
 - Hold margin at the route stage: the routed block reads hold 1.2 ps worse than the global route
   estimate at the median and 6.1 ps worse at the 1st percentile of the endpoints near the margin,
   mostly from the clock (run 017); the ECO round repairs the rest.
@@ -78,12 +81,15 @@ Open, by class, after run 017:
   from its leaf buffer. In run 017 the 166 clock gates were not copied beside their registers: a gate's
   registers are clocked 128.7 ps after it at the median at SS. Groups of at most 96 registers
   within 40 um, a gate copy for each, took that to 88.9 ps on placement estimates and the tree
-  stage's hold buffers from 2,483 to 1,295 (run 017, tree stage only); commit cfadac2 builds
-  the copies in the tree stage.
-- Flow run time: the first route iteration leaves about 29,400 violations, most of them
-  end-of-line and recheck markers on M2 and M3; where they lie has not been read (the route
-  stage keeps every iteration's markers since commit cfadac2). CI took 2,781 s at commit
-  cfadac2 on this machine, through the whole place stage. Since then it stops after global
+  stage's hold buffers from 2,483 to 1,295 (run 017, tree stage only); run 018's tree stage
+  built the same copies (499 gates, 1,295 hold buffers).
+- Flow run time: the first route iteration leaves about 31,400 violations (run 018), most of
+  them end-of-line and recheck markers on M2 and M3. The router writes no marker report for
+  that iteration; the second iteration's 4,285 markers (run 018) lie mostly away from the
+  macros, the keep-out and the east pins and follow the cells' local density: 20 um tiles above
+  65 % cell density hold 95 to 139 markers each against 49 to 61 at 55 to 65 %, in a band
+  across the middle of the core. A lower local density there has not been tried. CI took
+  2,781 s at commit cfadac2 on this machine, through the whole place stage. Since then it stops after global
   placement (sizing and legalisation run in `make signoff`), and took 1,794 s on this machine
   with a `make signoff` running beside it: synthesis 5 min, floorplan 7 min, global placement
   and its checks 14 min, then `signoff run --early` 4 min, with the bench, coverage and mutants
@@ -99,7 +105,7 @@ Open, by class, after run 017:
 | `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` and the reset simulation beside the flow through global placement (`make global-place`, whose hook stitches the scan chains), the targets and path groups on its database (`make ci-checks`) and `signoff run --early` on it (`make ci-early`) |
 | `make synth floorplan place cts route eco eco2 final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: Vt swaps that move no wire, and for what they leave a repair with new cells, a route of every signal net from its guides and swaps again), and `eco2` a second one when the first leaves misses, whose block the final stage streams; each round is a stage of its own, so a stopped run resumes after the last round that ended |
-| `make route-markers ITERATION=0` | where the router's markers of one iteration lie, by kind, layer, region and 20 um tile (`scripts/route_markers.py`) |
+| `make route-markers ITERATION=1` | where the router's markers of one iteration lie (the router writes none after the first, iteration 0), by kind, layer, region and 20 um tile (`scripts/route_markers.py`) |
 | `make checks` | floorplan and scan targets (`scripts/check_targets.py`) and the path-group report (`scripts/path_groups.tcl`) on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make path-groups` | the path-group report on the routed design with sign-off's parasitics; `make path-groups-selftest` shows it failing on bad inputs |
