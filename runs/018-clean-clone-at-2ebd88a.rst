@@ -26,7 +26,8 @@ tree                        17 min 15 s 166 clock gates with 333 copies, 499 at 
                                         setup +9.1 ps, hold +0.9 ps (placement estimates)
 global route                33 min 12 s no overflow on M2 to M7 (M2 56.2 %, M3 55.2 % used);
                                         888,664 um; setup +10.1 ps, hold +0.8 ps
-detailed route              not ended when this record was written (below)
+detailed route              4 h 27 min 12 s, 0 violations after iteration 7 (below)
+ECO round                   8 min; stopped with an error after writing its block (below)
 ==========================  ==========  ======================================================
 
 The tree stage repeated the trial of run 017 (the same hold buffers, links and slacks), so
@@ -41,9 +42,14 @@ Violations after each iteration (``5_2_route.log``)::
     [INFO DRT-0199]   Number of violations = 4285.     (iteration 1, 1 h 28 min 45 s)
     [INFO DRT-0199]   Number of violations = 2947.     (iteration 2, 1 h 12 min 38 s)
 
-Run 017's route of every net gave 29,441, 3,855 and 2,579 after the same iterations in 40, 55
-and 41 minutes. The second and third iterations here took 1 h 29 min and 1 h 13 min, with peak
-memory 35.5 GB; the further iterations had not ended when this record was written.
+    [INFO DRT-0199]   Number of violations = 63.       (iteration 3, 34 min 53 s)
+    [INFO DRT-0199]   Number of violations = 7.        (iteration 4, 4 min 30 s)
+    [INFO DRT-0199]   Number of violations = 4.        (iterations 5 and 6)
+    [INFO DRT-0199]   Number of violations = 0.        (iteration 7, 14 min 43 s)
+    [INFO DRT-0267] cpu time = 57:30:43, elapsed time = 04:27:12, memory = 30143.04 (MB), peak = 35495.97 (MB)
+
+Run 017's route of every net gave 29,441, 3,855 and 2,579 after the first three iterations in
+40, 55 and 41 minutes; here the second and third took 1 h 29 min and 1 h 13 min.
 
 Iteration 0's markers by kind and layer (the log's table): end-of-line keep-out 6,153 on M2,
 recheck 5,401 on M2 and 3,654 on M3, metal spacing 1,843 on M3 and 1,451 on M4, shorts 1,384
@@ -81,13 +87,38 @@ tree's and repairs' cells come on top. A lower local density there (a lower targ
 padding for the cells of that band) is the fix that these figures point to; it changes every
 stage from placement on and has not been tried.
 
-What had not run when this record was written
----------------------------------------------
+The ECO round
+-------------
 
-The rest of the route stage, the ECO round, the final stage, ``signoff run`` and the project's
-checks on the routed block (path groups, clock tree report, views, scan shift, reset
-simulation) had not ended when this record was written, at 20:10 UTC. This record is extended
-by them, or says where the run stopped.
+The round (``eco``, ``flow/scripts/eco.tcl`` of commit cfadac2) read the route stage's block
+with its own extraction and swapped cells to a slower Vt flavor on the hold paths
+(``build/chiemsee_pau/eco.txt``)::
+
+    before   setup     12.8 ps  hold  -10.0 ps  hold misses 69  slew misses 0  capacitance misses 0
+    hold swaps, pass 1: 462 paths under 3.0 ps, 456 cells swapped
+    hold swaps, pass 2: 42 paths under 3.0 ps, 41 cells swapped
+    hold swaps, pass 3: 3 paths under 3.0 ps, 2 cells swapped
+    hold swaps, pass 4: 2 paths under 3.0 ps, 0 cells swapped
+    hold swaps: 499 cells, 0 refused for slack_max
+      338 x SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+      74 x INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_R
+      27 x BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+      24 x AND2x2_ASAP7_75t_SL -> AND2x2_ASAP7_75t_L
+    setup swaps: 0 cells, 0 refused for slack_min
+    swaps    setup     12.8 ps  hold    1.7 ps  hold misses 0  slew misses 0  capacitance misses 0
+    the swaps repaired the block: no cell added and no wire routed again
+
+It wrote ``5_4_eco.odb`` and its SDC, and then stopped the session with ``Error: eco.tcl,
+118 invoked "return" outside of a proc.``: the flow runs the round's script as the session's
+main script, and the two early ends of commit cfadac2 (nothing to repair, or the swaps
+enough) returned at its top level. Neither end had run before. ``make signoff`` stopped there
+with status 2, about 6 h 17 min after it started, so no final stage, sign-off or check on the
+routed block ran at commit 2ebd88a.
+
+The next commit puts the round's start in a procedure. ``make signoff`` then resumed in the
+same clone at that commit: the stamps of every stage up to route still matched (their inputs'
+content is unchanged), so it ran the ECO round again and went on from there. What that gave is
+recorded below, as far as it had ended when this record was written.
 
 CI
 --

@@ -101,20 +101,22 @@ proc swaps {when} {
   return [measure $when]
 }
 
-extract $::env(RESULTS_DIR)/$::env(ECO_INPUT) 5_4_eco_before_$::round
-if {![measure before]} {
-  note "nothing to repair: the block is written as it came"
-  close $summary
+# the round's start: measure the routed block and swap. writes the block and
+# returns 0 when nothing is left to repair, 1 when a repair with new cells and a
+# route must follow. a proc, since the flow runs this file as its main script,
+# where a return outside a proc stops the session with an error (run 018)
+proc start_round {} {
+  extract $::env(RESULTS_DIR)/$::env(ECO_INPUT) 5_4_eco_before_$::round
+  if {![measure before]} {
+    note "nothing to repair: the block is written as it came"
+  } elseif {![swaps "swaps"]} {
+    note "the swaps repaired the block: no cell added and no wire routed again"
+  } else {
+    return 1
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  return
-}
-if {![swaps "swaps"]} {
-  note "the swaps repaired the block: no cell added and no wire routed again"
-  close $summary
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  return
+  return 0
 }
 
 # routing layers and capacities as at global route, and the flow's padding
@@ -338,7 +340,7 @@ proc repair_round {round} {
 
 # one round a session: a second detailed route in one session stopped with
 # DRT-0053 in run 014
-if {[repair_round $::round]} {
+if {[start_round] && [repair_round $::round]} {
   note "round $::round: the block needs another round"
   close [open $::env(RESULTS_DIR)/5_4_eco_more w]
 }
