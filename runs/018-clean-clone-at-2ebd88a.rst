@@ -120,6 +120,20 @@ same clone at that commit: the stamps of every stage up to route still matched (
 content is unchanged), so it ran the ECO round again and went on from there. What that gave is
 recorded below, as far as it had ended when this record was written.
 
+Resumed at commit 43e5f7e, from 21:16 UTC: the ECO round repeated the same swaps with the same
+figures (setup +12.8 ps, hold +1.7 ps on the round's extraction, 499 cells), ended without an
+error in 6 minutes, and the second-round stage printed "round 1 left nothing to repair: no
+second round". The final stage ended at 21:42 UTC (final report 14 min, GDS written), and
+``make checks`` on the placed block printed ``TARGETS PASS`` (SLVT 6.3 % of 75,142 cells, 16
+chains of 1,379 or 1,380 core_clk flops and 122 cfg_clk flops) and ``PATH GROUPS PASS``.
+``signoff run`` started after them; at 21:52 UTC it had passed lock, placement, size,
+structure, design and equiv, and the rest of it (timing, DRC, LVS, IR, power, bench) and the
+project's checks on the routed block (path groups with sign-off's parasitics, clock tree
+report, views and their read-back, scan shift, reset simulation) had not ended when this
+record was written. The build folder holds every stage's result with its stamp, so a later
+``make signoff`` in a clone at commit 43e5f7e with that folder as ``build/`` runs sign-off
+and those checks alone.
+
 CI
 --
 
