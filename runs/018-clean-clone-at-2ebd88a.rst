@@ -144,3 +144,8 @@ floorplan 7 min, global placement with its constraint checks 13 min 40 s, then t
 the path groups and ``signoff run --early`` side by side in 3 min 46 s (``SIGNOFF PARTIAL``,
 5 passed). The bench, coverage and mutants ran beside the flow in about 13 minutes (mutants
 498 s). At commit cfadac2, through the whole place stage, CI took 2,781 s on this machine.
+
+At 22:18 UTC ``signoff run`` had printed PASS for lock, placement, size, structure, design,
+grid, bench, macros, coverage, crossings, equiv, parasitics, electrical, corners, slack (36 of
+36 items), mutants, lvs, gatesim, power, drc, ir, rtl and routing, and had not yet printed its
+verdict; no figure of it is taken into the README until its report is read.
