@@ -129,3 +129,40 @@ applicable: frozen, antenna, rebuilt, levels, faults, record``, writing the 14 f
 run into ``runs/signoff.csv``. The next commit holds that file. A clean clone at that commit
 repeats this run's stages, figures included, and its sign-off compares against them; until
 such a run has passed, the block is not signed off from a clean clone.
+
+Cell padding
+------------
+
+Run 018's marker report put the router's markers where the cells' local density is highest. The
+outline is the specification's, and after the tree stage the cells fill the core's free area at
+about 60 % on average (20 um tiles, macros and their halos left out), so the mean density has no
+room to fall; what can change is how the free space lies between the cells. Beside this run, on
+one thread, a copy of the repository at the same commit with its own build folder took run
+019's synthesis and floorplan (their stamps matched) and ran the place and tree stages and
+global route with ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1``
+on the command line (one site of padding on each side of every cell). No file of the flow was
+changed. Global placement raised its target density from 0.64 to 0.65 (``GPL-0302``: the
+padded cells fill 64.3 % of the free area). Tile densities were counted by a script outside
+the repository.
+
+===============================  ==================  ==================
+figure                           run 019             padded
+===============================  ==================  ==================
+placed: densest 20 um tile       64 %                58 %
+after the tree: tiles above 65 % 29 of 74            1 of 74
+after the tree: densest tile     72 %                65 %
+legalised wire (HPWL)            464,178 um          503,849 um
+tree: gate copies                333                 399
+tree: hold buffers               1,295               1,387
+tree: setup, hold (estimates)    +9.1 ps, +0.9 ps    +10.5 ps, +0.7 ps
+global route: wire               888,664 um          944,505 um
+global route: M2, M3 use         56.2 %, 55.2 %      63.2 %, 60.5 %
+global route: overflow           0                   0
+global route: setup, hold        +10.1 ps, +0.8 ps   +9.7 ps, -0.5 ps
+===============================  ==================  ==================
+
+Padding takes the dense band away at the cost of 6 % more wire and more use of M2 and M3,
+with timing at global route about equal (the ECO round repairs hold of that size by Vt swaps,
+as here). Whether it lowers the router's markers and time is open: the padded block has not
+been routed in detail, which takes the whole machine for about two hours, and the flow was not
+changed.

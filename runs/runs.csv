@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells
 013,f796dfe,eco,-9.7,,-5.7,0.00%,0,29437,84056
 014,988a811,signoff,-1.26,,-0.71,0.00%,954,29437,84480
 017,a0c9fb1,signoff,15.9,0.0,3.5,0.00%,0,29437,85393
+019,03713e3,signoff,12.8,0.0,1.6,0.00%,0,29437,83409
