@@ -9,3 +9,24 @@ are expected to repeat run 019's figures, as run 019 repeated run 018's; the rec
 compares the run against figures of the same block.
 
 This record is written while the run goes on and says what had ended when it was written.
+
+Stages
+------
+
+Times from the stage logs, 14 threads, nothing else running beside it.
+
+==========================  ==========  ======================================================
+stage                       time        result
+==========================  ==========  ======================================================
+synthesis                   1 min 51 s  Yosys step; 75,350 cells as in run 019
+floorplan                   1 min 27 s  first step; as in run 019
+place                       11 min 36 s global placement 5 min 16 s, sizing 2 min 47 s,
+                                        legalisation 3 min 32 s
+tree                        7 min 45 s  166 clock gates with 333 copies; 1,295 hold buffers;
+                                        scan links across leaves 18,497 before, 4,503 after;
+                                        setup +9.1 ps, hold +0.9 ps (placement estimates)
+global route                16 min 8 s  888,664 um; setup +10.1 ps, hold +0.8 ps
+==========================  ==========  ======================================================
+
+Up to global route every figure equals run 019's. Detailed routing started at 03:40 UTC; in
+run 019 it took 2 h 10 min.
