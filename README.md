@@ -49,7 +49,7 @@ Timing is sign-off's, with its extracted parasitics, OCV derates and uncertainty
 | power | 94.04 mW in the workload (estimate, typical-only macro views) | 019 |
 | DRC, LVS, routing | pass | 019 |
 | data slew at most 320 ps | 0 pins over at every corner, worst 294.6 ps at SS | 019 |
-| clock slew at most 60 ps | sign-off's electrical check passes; register insertion delay 343.3 ps mean at SS, skew 77.6 ps | 019 |
+| clock slew at most 60 ps | 30.6 ps at most (sign-off's clocks check); register insertion delay 343.3 ps mean at SS, skew 77.6 ps (71.8 ps by sign-off) | 019 |
 | sign-off (`signoff run`) | SIGNOFF FAIL on the record check alone (power 2.06 % above the recorded figure); every other check passes, `signoff/pending` empty; `--record` on the same block then passed | 019 |
 
 ## Status
