@@ -30,3 +30,6 @@ global route                16 min 8 s  888,664 um; setup +10.1 ps, hold +0.8 ps
 
 Up to global route every figure equals run 019's. Detailed routing started at 03:40 UTC; in
 run 019 it took 2 h 10 min.
+
+At 04:51 UTC detailed routing had ended its first iteration with 31,412 violations, as in run
+019 (29 min 3 s here, 27 min 8 s there), and was in its second.
