@@ -33,3 +33,8 @@ run 019 it took 2 h 10 min.
 
 At 04:51 UTC detailed routing had ended its first iteration with 31,412 violations, as in run
 019 (29 min 3 s here, 27 min 8 s there), and was in its second.
+
+Detailed routing ended with 0 violations after 2 h 33 min (run 019: 2 h 10 min, the same
+counts after every iteration). The ECO round then printed the same lines as run 019's (hold
+-10.0 ps before, 499 Vt swaps, hold +1.7 ps, setup +12.8 ps on its extraction, no second
+round), and the final stage was writing its report at 06:26 UTC.
