@@ -160,6 +160,15 @@ ci-early: global-place
 
 ci-flow: global-place ci-checks ci-early
 
+# SLVT share of the delivered block, after the tree, the repairs and the ECO rounds
+.PHONY: slvt slvt-selftest
+slvt:
+	openroad -python -exit scripts/check_targets.py --final $(RUN)/final.odb
+
+# the same on a copy of the final block with cells swapped to SLVT beyond the bar, which must fail
+slvt-selftest:
+	openroad -python -exit scripts/check_targets.py --final $(RUN)/final.odb --self-test
+
 # path groups on the routed design, with sign-off's parasitics
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 path-groups:
@@ -204,6 +213,7 @@ signoff:
 	$(MAKE) final checks NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) slvt || status=1; \
 	$(MAKE) path-groups NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) clock-tree-report NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) views || status=1; \

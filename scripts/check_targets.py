@@ -165,14 +165,34 @@ def check_layers(config):
     report("routing_layers", not wrong, f"{found}" + (f", wanted {ROUTING_LAYERS}" if wrong else ""))
 
 
-def check_vt(block):
+def check_vt(block, name="slvt_share"):
     flavors = collections.Counter()
     for inst in block.getInsts():
         found = re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
         if found and is_cell(inst):
             flavors[found[1]] += 1
     share = flavors["SL"] / max(sum(flavors.values()), 1)
-    report("slvt_share", 0 < sum(flavors.values()) and share <= SLVT_SHARE, f"{share:.1%} of {sum(flavors.values())} cells are SLVT (at most {SLVT_SHARE:.0%})")
+    mix = ", ".join(f"{flavor}VT {flavors[flavor]}" for flavor in ("SL", "L", "R"))
+    report(name, 0 < sum(flavors.values()) and share <= SLVT_SHARE,
+           f"{share:.1%} of {sum(flavors.values())} cells are SLVT (at most {SLVT_SHARE:.0%}; {mix})")
+
+
+def damage_vt(block):
+    # the bad input of the self-test: LVT and RVT cells swapped to their SLVT
+    # flavor, in memory only, until the share is over the bar
+    db = block.getDataBase()
+    cells = [inst for inst in block.getInsts() if is_cell(inst) and re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())]
+    slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in cells)
+    for inst in cells:
+        if slvt > (SLVT_SHARE + 0.02) * len(cells):
+            break
+        name = inst.getMaster().getName()
+        if name.endswith("_SL"):
+            continue
+        other = db.findMaster(re.sub(r"_(L|R)$", "_SL", name))
+        if other:
+            inst.swapMaster(other)
+            slvt += 1
 
 
 def check_netlist(netlist, lanes):
@@ -283,15 +303,38 @@ def check_chains(block, chains_file):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--floorplan", required=True, help="database right after the scan swap")
-parser.add_argument("--placed", required=True, help="placed and stitched database")
-parser.add_argument("--netlist", required=True, help="synthesized netlist")
-parser.add_argument("--config", required=True, help="the flow's config.mk")
+parser.add_argument("--floorplan", help="database right after the scan swap")
+parser.add_argument("--placed", help="placed and stitched database")
+parser.add_argument("--netlist", help="synthesized netlist")
+parser.add_argument("--config", help="the flow's config.mk")
 parser.add_argument("--rtl", default="rtl/chiemsee_pau.sv", help="top module, for LANES")
 parser.add_argument("--chains", help="chain order hand-off file")
+parser.add_argument("--final", help="final database: only the Vt mix of the delivered block is checked")
+parser.add_argument("--self-test", action="store_true",
+                    help="with --final: swap cells of the final database to SLVT in memory, beyond the bar, which must fail")
 options = parser.parse_args()
 
+if options.final:
+    try:
+        final = load(options.final)
+        if options.self_test:
+            check_vt(final, "slvt_share/final (before the damage)")
+            damage_vt(final)
+        check_vt(final, "slvt_share/final")
+    except Exception as error:
+        report("run", False, f"cannot run: {error!r}")
+    if options.self_test:
+        damaged = failures == ["slvt_share/final"]
+        print(f"{'PASS' if damaged else 'FAIL'}  self-test: the damaged copy {'fails' if damaged else 'does not fail alone'} ({failures})")
+        print("SLVT SELF-TEST PASS" if damaged else "SLVT SELF-TEST FAIL")
+        sys.exit(0 if damaged else 1)
+    print("SLVT FAIL" if failures else "SLVT PASS")
+    sys.exit(1 if failures else 0)
+
 try:
+    missing = [name for name in ("floorplan", "placed", "netlist", "config") if not getattr(options, name)]
+    if missing:
+        raise ValueError(f"missing arguments {missing}")
     lanes = int(re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", open(options.rtl).read())[1])
     floorplan = load(options.floorplan)
     placed = load(options.placed)

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is the ceiling, twice that
-cells = 100000
+# planned size: about 50,000 placed cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -79,9 +79,8 @@ load_ff = 5.0
 figure = "bench_stencil_cycles"
 max = 2240
 
-# outline: 1.2 wide to 1 tall at 54 % starting utilization. this bound is the
-# outline of the 11-lane freeze (die 197.856 x 165.240 um); the 8-lane outline,
-# once measured, replaces it
+# outline: 1.2 wide to 1 tall at 54 % starting utilization, fixed at the 8-lane
+# RTL freeze (die 190.134 x 158.760 um)
 [[goal]]
 figure = "die_area_um2"
-max = 32694
+max = 30186

@@ -56,11 +56,16 @@ proc swap_path_cells {path_end} {
   return $cells
 }
 
+# SLVT cells and all cells of the three flavors, as the target script counts
+# them: physical-only cells (taps, fillers, decaps) are not cells of the share
+set ::swap_physical_only {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}
 proc swap_slvt_count {} {
   set slvt 0
   set cells 0
   foreach inst [$::block getInsts] {
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+    set master [$inst getMaster]
+    if {[lsearch -exact $::swap_physical_only [$master getType]] >= 0} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
       incr cells
       if {$flavor eq "SL"} {
         incr slvt
@@ -133,5 +138,8 @@ proc swap_round {check aim other_aim guard} {
   dict for {kind count} $kinds {
     note "  $count x $kind"
   }
+  lassign [swap_slvt_count] slvt cells
+  note [format "SLVT after %s swaps: %d of %d cells, %.1f %% (at most %.0f %%)" \
+          $check $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}] [expr {100 * $::swap_slvt_share}]]
   return [llength $swaps]
 }
