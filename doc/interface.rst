@@ -28,13 +28,14 @@ have a budget of 3.0 ns.
      - 1
      -
      - south
-     - 1.0 ns period
+     - 1.0 ns period or longer
    * - cfg_clk
      - in
      - 1
      -
      - south
-     - 4.0 ns period, asynchronous to core_clk
+     - 4.0 ns period or longer, asynchronous to core_clk; it can stop while cfg_req and cfg_ack
+       are low
    * - core_rst_n
      - in
      - 1
@@ -369,7 +370,8 @@ Step protocol
 5. imp_ready can rise only in IMPORT. It stays low from the last import beat until the next START
    takes effect.
 6. The unit runs the stencil, drains, and ships the totals on the export port.
-7. When the last export beat has been taken, STATUS.DONE is set and the unit returns to IDLE.
+7. When the last export beat has been taken, or at once if the working counts give no beat,
+   STATUS.DONE is set and the unit returns to IDLE.
 
 A core reset abandons the step and returns the registers to their reset values, so the host
 writes them again before the next START.

@@ -130,7 +130,7 @@ in the step protocol of the interface.
    * - EXPORT
      - 5
      - totals are shipped and their rows zeroed
-     - the last beat is accepted, then DONE is set
+     - the last beat is accepted, at once if there are none, then DONE is set
 
 CLEAR follows a core reset and no other event. All force rows are zero when a step starts,
 because the sweep clears the banks after reset, pairs only name atoms below the working counts,
@@ -170,10 +170,11 @@ LANES   GROUPS  cycles per group    stencil cycles
 ======  ======  ==================  ===============
 
 The unit is built with 8 lanes, the accepted count nearest the planned size (see Size). The
-stencil goal of the specification follows the lane count, so at 8 lanes it is 2,240 cycles, and
-a single stall cycle in the workload misses it. STENCIL_CYCLES counts the cycles from the first
-read to the last, both included. STALL_CYCLES counts the cycles in that window in which no read
-was issued. Hence STENCIL_CYCLES = 14 x GROUPS x (32 + LANES) + STALL_CYCLES.
+stencil goal of the specification is the stencil time without contention, and it follows the
+lane count: at 8 lanes it is 2,240 cycles. The workload is one fixed data set, the test case of
+that name, and it runs without a stall cycle. Other placements at its density can stall a few
+cycles (see Stall). STENCIL_CYCLES counts the cycles from the first read to the last, both
+included. STALL_CYCLES counts the cycles in that window in which no read was issued. Hence STENCIL_CYCLES = 14 x GROUPS x (32 + LANES) + STALL_CYCLES.
 
 Each lane holds three lane buffers (LANE_BUFFERS). The buffer tag of a group is its group number
 modulo 3, counted over the whole walk (0, 1, 2, 0, 1, 2 and so on), so the vectors of the two
@@ -242,8 +243,8 @@ dispatch reservation both decide from this counter:
 
 - a pair starts a new run when its second atom differs from that of the previous pair on n, or
   when O[n] is zero at dispatch, counting a return processed in the same cycle,
-- the combine register of channel n is flushed together with the return that brings O[n] to
-  zero.
+- the combine register of channel n is flushed in the cycle after the return that brings O[n]
+  to zero, a cycle in which no return of channel n can be processed.
 
 Both sides see the channel go idle at the same event, and each merged operation has one reserved
 entry. Because returns arrive in dispatch order, a pair dispatched while O[n] is above zero
@@ -663,8 +664,8 @@ nearest M7 strap. This is why the M7 straps are as close as the M6 stripes.
 In run 011 sign-off counted 72.8 mW for the ten macros together, and its static drop analysis
 gave 1.21 % (8.5 mV) as the worst drop.
 
-In a hierarchy the drops of the levels add. The 3 % is this block's share, and the chip grid's
-drop down to the M9 pins must be budgeted by chip integration on top of it.
+In a hierarchy the drops of the levels add, so the 3 % holds from the node's bumps to the cells,
+and the node's grid down to the block's M9 pins may take what the block leaves of it.
 
 Timing budgets
 --------------
