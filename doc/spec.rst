@@ -538,12 +538,17 @@ The first synthesis, a flat Yosys synthesis of commit 1520146 at 12 lanes and 16
 entries, counted 86,308 cells and 17,526 flops, against the plan's 50,000 to 54,000 cells. At
 about 3,000 cells a lane every accepted lane count lands far above 50,000, so the smallest, 8, is
 nearest, and the unit is built with 8 lanes. The size of no other unit was changed to reach a
-count. The planned size is therefore corrected to the measured one.
+count. The target stays the requirements' planned size of about 50,000 cells, which sign-off
+bounds at 1.5 times that, 75,000 cells after synthesis. The design as built counts 75,340 cells
+after synthesis, the ten macros not counted (run 021), and misses it; the miss stands in
+sign-off's pending list with its figure and cause.
 
 The table gives the plan's estimate at 12 lanes and the count of the design as built at 8 lanes
 (run 012, commit a52316b). The unit counts come from a hierarchical synthesis with the flow's
 script, which keeps module boundaries and so counts 88,597 cells in all. The flat synthesis that
-the flow uses counts 75,350 cells, of which 20,811 are flops and 166 clock gates.
+the flow uses counts 75,350 cells, of which 20,811 are flops, 166 clock gates and 6,150 buffers
+of the mapper's timing step (run 021), which global placement removes again before the placer's
+own repair.
 
 =======================================  ===============  ==============  =======
 unit                                     plan, 12 lanes   built, 8 lanes  flops
