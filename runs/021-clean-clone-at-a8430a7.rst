@@ -51,3 +51,37 @@ in run 020, with the session beside it. Detailed routing started at 18:10 UTC.
 Global placement removed the synthesized netlist's buffers before the placer's own repair::
 
     [INFO RSZ-0026] Removed 6175 buffers.
+
+Synthesis without the mapper's buffers
+--------------------------------------
+
+Of the 75,340 synthesized cells, 6,150 are BUFx2 buffers (4,070 SLVT, 2,080 LVT) that the
+mapper's speed script inserts in its ``buffer -c`` step, and global placement removes every
+buffer again before the placer's own repair (``RSZ-0026`` above). Beside run 021, on one
+thread, a git worktree at commit a8430a7 ran the same flow with one change, not committed: the
+synthesis script passes the mapper a copy of its speed script without the ``buffer`` line. It
+ran through global route (``make place cts`` and the flow's ``do-5_1_grt``, ``NUM_CORES=1``).
+
+==========================  ======================  ======================
+figure                      run 021                 without ``buffer -c``
+==========================  ======================  ======================
+cells after synthesis       75,340                  69,629 (464 buffers)
+floorplan setup             +225.0 ps               -2,161.7 ps
+buffers removed in GPL      6,175                   464
+setup after placement       -0.8 ps                 -2.9 ps
+cells after placement       79,650                  79,775
+SLVT after placement        6.3 %                   1.9 %
+tree: hold buffers          1,295                   1,106
+tree: setup, hold           +9.1 ps, +0.9 ps        +8.8 ps, +0.6 ps
+global route wire           888,664 um              888,996 um
+global route: setup, hold   +10.1 ps, +0.8 ps       -2.5 ps, -27.5 ps
+==========================  ======================  ======================
+
+The count falls below the bar, and the placed design is nearly the same size. At global route
+the repair stopped short of hold (``[WARNING RSZ-0064] Unable to repair all hold checks within
+margin``, 537 endpoints found, 198 hold buffers): 14 endpoints stay below zero, the worst the
+return inputs from their ports (``ret1_data[45]`` -27.6 ps, ``ret0_data[46]`` -18.3 ps) and
+scan links into return and force bank registers (-8.9 ps and better), read from a session on
+the globally routed database with its estimated parasitics. The floorplan's repair put two
+flops (``control.shift[2]``, ``control.shift[3]``) on RVT, the flavor barred until the ECO
+round, which the scan swap kept. The variant has not been routed in detail or signed off.
