@@ -85,3 +85,24 @@ scan links into return and force bank registers (-8.9 ps and better), read from 
 the globally routed database with its estimated parasitics. The floorplan's repair put two
 flops (``control.shift[2]``, ``control.shift[3]``) on RVT, the flavor barred until the ECO
 round, which the scan swap kept. The variant has not been routed in detail or signed off.
+
+Detailed route and the ECO round
+--------------------------------
+
+Detailed routing gave the same counts after every iteration as runs 019 and 020 (31,412,
+4,285, 2,947, 63, 7, 4, 4, 0) and ended with no violation::
+
+    [INFO DRT-0267] cpu time = 34:14:29, elapsed time = 02:36:19, memory = 29838.39 (MB), peak = 36005.48 (MB)
+
+The ECO round (``build/chiemsee_pau/eco.txt``) repeated run 020's swaps, and now reports the
+SLVT share as the target script counts it::
+
+    before   setup     12.8 ps  hold  -10.0 ps  hold misses 69  slew misses 0  capacitance misses 0
+    hold swaps: 499 cells, 0 refused for slack_max
+    SLVT after hold swaps: 5854 of 83409 cells, 7.0 % (at most 28 %)
+    setup swaps: 0 cells, 0 refused for slack_min
+    SLVT after setup swaps: 5854 of 83409 cells, 7.0 % (at most 28 %)
+    swaps    setup     12.8 ps  hold    1.7 ps  hold misses 0  slew misses 0  capacitance misses 0
+    the swaps repaired the block: no cell added and no wire routed again
+
+No second round followed.
