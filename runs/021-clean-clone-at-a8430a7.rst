@@ -106,3 +106,36 @@ SLVT share as the target script counts it::
     the swaps repaired the block: no cell added and no wire routed again
 
 No second round followed.
+
+Sign-off
+--------
+
+The final stage ended and ``make checks`` printed ``TARGETS PASS`` (SLVT 6.3 % of 75,142 cells
+after placement) and ``PATH GROUPS PASS`` on the placed design. ``signoff run`` with the copied
+limits then printed (notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 50 s
+    FAIL  size         2 of 3 items passed, 50 s
+            fail pending/*: nothing fails under the pending row chiemsee_pau:size: remove the row
+    ...
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_stencil_cycles=2240 synth_cells=75340 die_area_um2=30186 core_area_um2=29437 cell_area_um2=14689 wire_length_um=7.0866e+05 power_mw=94.036 period_ns=1 setup_slack_ns=0.012818 hold_slack_ns=0.001572 timed_endpoints=86688 exceptions=14 excepted_endpoints=576 max_delays_ns=1
+    SIGNOFF FAIL chiemsee_pau (not signed off): 28 passed; failed: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed with run 020's figures. The size check itself passed against the new
+bar: it counts the synthesized netlist without buffers and ties (``signoff help logic``, section
+size; the figure ``logic_cells``, 69,163 in ``report.json``), which is 1.383 times the planned
+50,000 within the bar of 1.5, while ``synth_cells`` (75,340) counts all. The pending row
+covered nothing, and sign-off fails a row under which nothing fails.
+
+``make slvt`` then printed, on the final block::
+
+    PASS  slvt_share/final: 7.0% of 83409 cells are SLVT (at most 28%; SLVT 5854, LVT 77086, RVT 469)
+    SLVT PASS
+
+``make path-groups`` printed ``PATH GROUPS PASS`` and ``make clock-tree-report`` ended. The
+run was stopped at 21:10 UTC while ``make views`` was writing the timing models, since the
+size row had to leave ``signoff/pending`` and the verdict and every check are wanted from one
+run at one commit: commit 05f1bcd removes the row, and run 022 continues from this clone.
+Views, scan shift and the reset simulation of run 021 did not run to their end.
