@@ -128,3 +128,39 @@ Sign-off
     PASS  record       16 of 16 items passed, 0 s
     figures: bench_stencil_cycles=2240 synth_cells=75340 die_area_um2=30186 core_area_um2=29437 cell_area_um2=14689 wire_length_um=7.0866e+05 power_mw=94.036 period_ns=1 setup_slack_ns=0.012818 hold_slack_ns=0.001572 timed_endpoints=86688 exceptions=14 excepted_endpoints=576 max_delays_ns=1
     SIGNOFF PASS chiemsee_pau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks on the final block
+---------------------------------
+
+``make slvt``::
+
+    PASS  slvt_share/final: 7.0% of 83409 cells are SLVT (at most 28%; SLVT 5854, LVT 77086, RVT 469)
+    SLVT PASS
+
+``make slvt-selftest`` on the same block, run beside the checks below (the bad input: LVT and
+RVT cells swapped to their SLVT flavor in memory until the share is over the bar)::
+
+    PASS  slvt_share/final (before the damage): 7.0% of 83409 cells are SLVT (at most 28%; SLVT 5854, LVT 77086, RVT 469)
+    FAIL  slvt_share/final: 30.0% of 83409 cells are SLVT (at most 28%; SLVT 25023, LVT 57997, RVT 389)
+    PASS  self-test: the damaged copy fails (['slvt_share/final'])
+    SLVT SELF-TEST PASS
+
+``make path-groups``, with sign-off's parasitics and propagated clocks::
+
+    stall lanes            8 copies    87 endpoints, expected at least 32
+    stall sequencer        1 copies    35 endpoints, expected at least 32
+    stall read_register    1 copies    37 endpoints, expected at least 37
+    stall sideband         1 copies    21 endpoints, expected at least 15
+    stall match_queue      1 copies   155 endpoints, expected at least 95
+    broadcast    82 read register flops   656 endpoints, expected at least 656
+    clocks propagated
+    group      corner check    slack ps endpoints  worst endpoint
+    stall      slow   setup       346.9       335  _121680__copy1/ENA
+    stall      slow   hold         98.9       335  broadcast_pipe.sampled_info[9]$_SDFFE_PP0N_/D
+    stall      fast   setup       625.0       335  _121680__copy1/ENA
+    stall      fast   hold         37.7       335  position_bank[1].ram.memory/ce_in
+    broadcast  slow   setup       515.2       656  lane[1].filter.operand_kind[1]$_DFF_P_/D
+    broadcast  slow   hold         29.1       656  lane[4].filter.operand_lane[1]$_DFF_P_/D
+    broadcast  fast   setup       733.5       656  lane[1].filter.operand_kind[1]$_DFF_P_/D
+    broadcast  fast   hold          8.0       656  lane[4].filter.operand_lane[1]$_DFF_P_/D
+    PATH GROUPS PASS

@@ -13,3 +13,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells
 014,988a811,signoff,-1.26,,-0.71,0.00%,954,29437,84480
 017,a0c9fb1,signoff,15.9,0.0,3.5,0.00%,0,29437,85393
 019,03713e3,signoff,12.8,0.0,1.6,0.00%,0,29437,83409
+020,b74e28d,signoff,12.8,0.0,1.6,0.00%,0,29437,83409
+021,a8430a7,signoff,12.8,0.0,1.6,0.00%,0,29437,83409
+022,05f1bcd,signoff,12.8,0.0,1.6,0.00%,0,29437,83409
