@@ -141,7 +141,7 @@ The static drop from the node's bumps to the cells of the block must stay within
 supply, which is 21 mV at the typical 0.7 V. The drops of the levels add, so the node's grid down
 to the block's M9 pins may take what the block leaves of the 3 %.
 
-In run 019 the block's worst static drop is 1.16 % (8.13 mV, on VSS), with ideal supplies at
+In runs 019 to 022 the block's worst static drop is 1.16 % (8.13 mV, on VSS), with ideal supplies at
 its M9 pins, which leaves the node level 1.84 % (12.9 mV) of the 3 %. The figure rests on the
 macros' estimated power.
 
@@ -302,10 +302,9 @@ macro, so the port budgets and the timing models do not rest on these views.
 Sign-off state
 --------------
 
-The views built by ``make signoff`` in run 019 come from a clean clone at commit 03713e3 with
-an empty build folder: setup +12.8 ps at SS, hold +1.6 ps at FF, no routing, DRC or LVS fault,
-``signoff/pending`` empty, and every check of ``signoff run`` passed but the record check,
-which failed because the workload's power (94.04 mW) lay 2.06 % above the figure recorded from
-an earlier block. The figures are now recorded from run 019's block, and the block is signed
-off when a clean clone at the commit that holds them gives SIGNOFF PASS; release 1.0 waits for
-that run. Until then these views are not for hand-off.
+The views come from the block that run 021 built with ``make signoff`` from a clean clone at
+commit a8430a7 with an empty build folder, written by run 022's ``make signoff`` at commit
+05f1bcd, whose stages were all up to date: setup +12.8 ps at SS, hold +1.6 ps at FF, no routing,
+DRC or LVS fault. ``signoff run`` with the specification's limits and ``signoff/pending`` empty
+gave SIGNOFF PASS, and the project's checks passed in the same run; ``signoff run --release``
+on the same block passed as well. These are the views of release 1.0, commit 05f1bcd.

@@ -164,3 +164,69 @@ RVT cells swapped to their SLVT flavor in memory until the share is over the bar
     broadcast  fast   setup       733.5       656  lane[1].filter.operand_kind[1]$_DFF_P_/D
     broadcast  fast   hold          8.0       656  lane[4].filter.operand_lane[1]$_DFF_P_/D
     PATH GROUPS PASS
+
+``make clock-tree-report``, with sign-off's parasitics at each corner::
+
+    clock    corner sinks      count   min (ps)  mean (ps)   max (ps) skew (ps)
+    core_clk SS     register   20689      305.9      343.3      383.5      77.6
+    core_clk SS     macro         10      274.2      317.0      348.3      74.1
+    cfg_clk  SS     register     122      146.8      149.9      152.4       5.6
+    leaf reach SS  20811 register clock pins, farthest 30.7 um from its driver, 0 beyond 40 um
+    gate lead SS  499 clock gates, their registers clocked after the gate by 88.1 ps at the median, 104.8 ps at most (_121695_, 67 registers)
+    OpenROAD 26Q2
+    Features included (+) or not (-): +GPU +GUI +Python
+    This program is licensed under the BSD-3 license. See the LICENSE file for details.
+    Components of this program may be licensed under more restrictive licenses which must be honored.
+    [INFO ORD-0030] Using 14 thread(s).
+    clock    corner sinks      count   min (ps)  mean (ps)   max (ps) skew (ps)
+    core_clk TT     register   20689      225.8      254.7      289.1      63.3
+    core_clk TT     macro         10      204.7      236.3      259.3      54.6
+    cfg_clk  TT     register     122      107.7      110.5      113.2       5.5
+    gate lead TT  499 clock gates, their registers clocked after the gate by 64.1 ps at the median, 78.9 ps at most (_121695_, 67 registers)
+    OpenROAD 26Q2
+    Features included (+) or not (-): +GPU +GUI +Python
+    This program is licensed under the BSD-3 license. See the LICENSE file for details.
+    Components of this program may be licensed under more restrictive licenses which must be honored.
+    [INFO ORD-0030] Using 14 thread(s).
+    clock    corner sinks      count   min (ps)  mean (ps)   max (ps) skew (ps)
+    core_clk FF     register   20689      180.4      204.5      235.6      55.2
+    core_clk FF     macro         10      164.6      190.3      208.4      43.8
+    cfg_clk  FF     register     122       85.5       88.2       91.0       5.4
+    gate lead FF  499 clock gates, their registers clocked after the gate by 50.5 ps at the median, 64.1 ps at most (_121695_, 67 registers)
+
+``make views`` wrote the 15 hand-off views (GDS, LEF, Liberty at SS, TT and FF, each in a
+session of its own, netlists, SPEF, SDC by mode and corner, chain file) and printed ``views:
+PASS``; the read-back of each view in a fresh session, the chain read-back with its shift of
+every chain and the SDC read-back of both modes at three corners printed ``views read-back:
+PASS``.
+
+``make scan-shift`` on the final netlist::
+
+    chain  0 (core_clk, 1379 flops): PASS, 4265 shifts
+    ...
+    chain 14 (core_clk, 1380 flops): PASS, 4268 shifts
+    chain 15 (cfg_clk, 122 flops): PASS, 494 shifts
+    scan_shift: PASS, 16 of 16 chains pass
+
+``make xcheck`` (four-state reset simulation in Icarus; the copy without a core reset is its
+bad input, which must fail)::
+
+    design: pass
+    XCHECK PASS
+    copy without core reset: fail (expected fail)
+    XCHECK FAIL: 420 samples with an unknown control output
+    reset_xcheck: PASS
+
+``make signoff`` exited with status 0 at 21:54 UTC.
+
+Release
+-------
+
+After the verdict, while the project's checks ran, ``signoff run signoff/chiemsee_pau.toml
+--release -j 8 --out build/signoff_release`` ran in the same clone at commit 05f1bcd. It ended
+with the same 29 passed checks, ``report.json`` giving verdict PASS and release true::
+
+    SIGNOFF PASS chiemsee_pau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 05f1bcd is therefore release 1.0 of the block; its layout is the one that run 021
+built from commit a8430a7, whose stage inputs are the same.

@@ -10,49 +10,48 @@ with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own hoo
 
 ![routed layout, cell density and clock wiring](runs/chiemsee_pau_routed.png)
 
-**SIGNOFF PASS from a clean clone at one commit.** Run 020 (`runs/`) built the block from a
-clean clone at commit b74e28d with an empty build folder, through routing, the ECO round and the
-final stage, and `signoff run` ended with SIGNOFF PASS, `signoff/pending` empty. Its stages
-repeat run 019's (commit 03713e3, whose flow is the same) figure for figure, so the table below
-holds run 019's figures, which run 020 repeated: setup +12.8 ps at SS, hold +1.6 ps at FF, no
-router, DRC or LVS fault, data slew within 320 ps at every corner, static drop 1.16 %. Run 019's
-own verdict had failed on the record check alone (power 2.06 % above the figure recorded from
-run 017's block); the figures were recorded from run 019's block before run 020 started. The
-project's checks on the routed block (path groups, clock tree report, views with their
-read-back, scan shift of every chain, four-state reset simulation) are in run 020's record as far
-as they had ended when it was written. `signoff run --release` has not run yet, so release 1.0
-is not yet named.
+**SIGNOFF PASS, with every project check passing in the same run.** Run 022 (`runs/`) ran
+`make signoff` at commit 05f1bcd in the clone of run 021, which had built every stage from a
+clean clone at commit a8430a7 with an empty build folder; the stages' inputs are the same at
+both commits, so make found every stage up to date and ran sign-off and the project's checks on
+that block. `signoff run`, with the specification's limits as locked and `signoff/pending`
+empty, ended with SIGNOFF PASS, and the project's checks passed: the floorplan and scan
+targets, the path groups on the placed and the routed design, the SLVT share of the final block
+(7.0 %), the clock tree report, the hand-off views with their read-back, the scan shift of all
+16 chains and the four-state reset simulation. Every figure below is from that block.
+`signoff run --release` on the same block then passed too, so **commit 05f1bcd is release 1.0**.
 
 ## Targets and results
 
-Figures from run 019 in `runs/` (clean clone at commit 03713e3), where not marked otherwise.
+Figures from runs 021 and 022 in `runs/` (the block built from a clean clone at commit a8430a7),
+where not marked otherwise.
 Timing is sign-off's, with its extracted parasitics, OCV derates and uncertainty.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 0.63 V, 100 C | setup +12.8 ps at SS in func, +402.6 ps in shift | 019 |
-| hold at every corner, both modes | +11.4 ps at SS, +7.5 ps at TT, +1.6 ps at FF | 019 |
-| stencil goal at 8 lanes, 2,240 cycles | 2,240 cycles, STALL_CYCLES 0 in the workload | 019 (bench) |
-| about 50,000 placed cells | 75,340 after synthesis (sign-off's count), 83,409 placed after the tree, hold repair and the ECO round, without 4,498 tap cells and the fillers | 019 |
-| outline 1.2 : 1 at 54 % starting utilization | core 187.974 x 156.600 um, die 190.134 x 158.760 um (30,186 um2), 53.9 % after the scan swap | 019 |
-| keep-out 15 x 15 um at the north-east corner | no cell or pin inside, routing blockages on M1 to M4 (target script) | 019 |
-| pin edges | import and export west, dispatch and return east, the rest south (target script) | 019 |
-| SLVT at most 28 % of cells | 6.3 % after placement | 019 |
-| signals on M2 to M7, grid on M8 and M9 | sign-off routing check passes, 0 router violations | 019 |
-| stall and broadcast path groups non-negative | stall +346.9 ps setup at SS, +37.7 ps hold at FF; broadcast +515.2 ps, +8.0 ps (routed, sign-off's SPEF; 335 and 656 endpoints) | 019 |
+| core_clk 1.0 GHz at SS, 0.63 V, 100 C | setup +12.8 ps at SS in func, +402.6 ps in shift | 022 |
+| hold at every corner, both modes | +11.4 ps at SS, +7.5 ps at TT, +1.6 ps at FF | 022 |
+| stencil goal at 8 lanes, 2,240 cycles | 2,240 cycles, STALL_CYCLES 0 in the workload test case | 022 (bench) |
+| about 50,000 placed cells; sign-off's bound 75,000 after synthesis, buffers and ties aside | 69,163 after synthesis without buffers and ties (sign-off's count), 75,340 with them; 83,409 placed after the tree, hold repair and the ECO round, without 4,498 tap cells and the fillers | 022 |
+| outline 1.2 : 1 at 54 % starting utilization | core 187.974 x 156.600 um, die 190.134 x 158.760 um (30,186 um2), 53.9 % after the scan swap | 022 |
+| keep-out 15 x 15 um at the north-east corner | no cell or pin inside, routing blockages on M1 to M4 (target script) | 022 |
+| pin edges | import and export west, dispatch and return east, the rest south (target script) | 022 |
+| SLVT at most 28 % of cells | 7.0 % of the final block's 83,409 cells (`make slvt`), 6.3 % after placement | 022 |
+| signals on M2 to M7, grid on M8 and M9 | sign-off routing check passes, 0 router violations | 022 |
+| stall and broadcast path groups non-negative | stall +346.9 ps setup at SS, +37.7 ps hold at FF; broadcast +515.2 ps, +8.0 ps (routed, sign-off's SPEF; 335 and 656 endpoints) | 022 |
 | read to match vector at most 8 cycles | 7 cycles | RTL |
-| testbench, coverage, mutants | bench passes; lines 99.75 %, branches 99.73 %; mutants 96.7 % and 95.0 % (control) | 019 |
-| gate simulation, equivalence, crossings | pass | 019 |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner and the chain file, each read back in a fresh session (views read-back PASS) | 019 |
-| four-state reset simulation | no control output unknown after reset (XCHECK PASS) | 019 |
-| scan | 16 chains (15 of 1,379 or 1,380 core_clk flops, one of 122 cfg_clk flops); shift simulation passes on every chain of the final netlist | 019 |
-| static IR drop within 3 % per rail | 1.16 % (8.13 mV on VSS), passes (estimate, typical-only macro views) | 019 |
-| power | 94.04 mW in the workload (estimate, typical-only macro views) | 019 |
-| DRC, LVS, routing | pass | 019 |
-| data slew at most 320 ps | 0 pins over at every corner, worst 294.6 ps at SS | 019 |
-| clock slew at most 60 ps | 30.6 ps at most (sign-off's clocks check); register insertion delay 343.3 ps mean at SS, skew 77.6 ps (71.8 ps by sign-off) | 019 |
-| sign-off (`signoff run`) | SIGNOFF FAIL on the record check alone (power 2.06 % above the recorded figure); every other check passes, `signoff/pending` empty; `--record` on the same block then passed | 019 |
-| sign-off from a clean clone at one commit | SIGNOFF PASS, `signoff/pending` empty, the same figures | 020 |
+| testbench, coverage, mutants | bench passes; lines 99.75 %, branches 99.73 %; mutants 96.7 % and 95.0 % (control) | 022 |
+| gate simulation, equivalence, crossings | pass | 022 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner and the chain file, each read back in a fresh session (views read-back PASS) | 022 |
+| four-state reset simulation | no control output unknown after reset (XCHECK PASS) | 022 |
+| scan | 16 chains (15 of 1,379 or 1,380 core_clk flops, one of 122 cfg_clk flops); shift simulation passes on every chain of the final netlist | 022 |
+| static IR drop within 3 % per rail | 1.16 % (8.13 mV on VSS), passes (estimate, typical-only macro views) | 022 |
+| power | 94.04 mW in the workload (estimate, typical-only macro views) | 022 |
+| DRC, LVS, routing | pass | 022 |
+| data slew at most 320 ps | 0 pins over at every corner, worst 294.6 ps at SS | 022 |
+| clock slew at most 60 ps | 30.6 ps at most (sign-off's clocks check); register insertion delay 343.3 ps mean at SS, skew 77.6 ps (71.8 ps by sign-off) | 022 |
+| sign-off (`signoff run`) with every project check, one run at one commit | SIGNOFF PASS, `signoff/pending` empty; targets, path groups, SLVT, clock tree report, views, scan shift and reset simulation pass | 022 |
+| release (`signoff run --release`) | SIGNOFF PASS, release: commit 05f1bcd is release 1.0 | 022 |
 
 ## Status
 
@@ -64,14 +63,15 @@ The outline at 8 lanes is a die of 190.134 x 158.760 um (30,186 um2) around a co
 156.600 um, 1.198 wide to 1 tall with a 1.08 um margin, within the outline bound of the limits.
 The block is flat, so timing across a hierarchy of blocks does not apply to it.
 
-Open, by class, after run 019:
+Open, by class, after run 022:
 
-- Release 1.0: run 020 gave SIGNOFF PASS from a clean clone at commit b74e28d; `signoff run
-  --release` on its block has not run, so no commit is named release 1.0 yet.
-- Hold margin: hold at FF is +1.6 ps after the ECO round (run 019). The route stage left
+- Size: sign-off's bound holds (69,163 cells after synthesis without buffers and ties, against
+  75,000), but the block has 83,409 placed cells against the planned 50,000; the units come out
+  larger than the plan (the specification, section Size).
+- Hold margin: hold at FF is +1.6 ps after the ECO round (runs 019 to 022). The route stage left
   -10.0 ps on the round's extraction, and 499 Vt swaps (no new cell, no route) repaired it.
 - Clock tree: register skew 77.6 ps at SS, 63.3 ps at TT and 55.2 ps at FF (`make
-  clock-tree-report`, run 019), within the plan's 100 ps; every register clock pin within
+  clock-tree-report`, run 022), within the plan's 100 ps; every register clock pin within
   30.7 um of its driver; the 166 clock gates have 333 copies beside their registers, whose
   registers are clocked 88.1 ps after the gate at the median at SS (128.7 ps without copies, run
   017).
@@ -86,20 +86,16 @@ Open, by class, after run 019:
   global route without overflow, setup +9.7 ps and hold -0.5 ps against +10.1 and +0.8 ps, but
   6 % more wire and M2 use 63.2 % against 56.2 %. Whether the router's markers and time fall
   has not been measured: that needs a detailed route of the padded block.
-- CI: on this machine, idle, the flow's share of CI (synthesis, floorplan, global placement and
-  their constraint checks) took about 12 minutes at 14 threads in run 019's stage logs; CI
-  itself runs it at 8 threads beside the bench, coverage and mutants, and its last measured run
-  beside a `make signoff` took 1,794 s, above the 20-minute aim. CI on an idle machine has not
-  been timed since.
-- Size: 75,340 cells after synthesis and 83,409 placed (run 019), against the planned 50,000
-  (the specification, section Size, corrects the plan unit by unit).
+- CI: `.ci/run` passed in 1,064 s (17 min 44 s) on the landing of commit 316a23d, within the
+  20-minute aim; it has not been timed since.
 - Mutants: the bars pass, with two survivors listed in `tb/README.rst`.
 
 ## Building and testing
 
 | command | what it does |
 |---|---|
-| `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the path groups on the routed design, the hand-off views, the scan shift and the reset simulation |
+| `make signoff` | the whole block from a clean checkout to GDS, the ECO round included, then `signoff run` in both modes at SS, TT and FF, the floorplan and scan targets, the SLVT share of the final block, the path groups on the routed design, the clock tree report, the hand-off views, the scan shift and the reset simulation |
+| `make slvt` | the SLVT share of the final block, without taps, fillers and decaps (`scripts/check_targets.py --final`); `make slvt-selftest` shows it failing on a copy with cells swapped to SLVT beyond 28 % |
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` and the reset simulation beside the flow through global placement (`make global-place`, whose hook stitches the scan chains), the targets and path groups on its database (`make ci-checks`) and `signoff run --early` on it (`make ci-early`) |
 | `make synth floorplan place cts route eco eco2 final` | the flow stages, into `build/chiemsee_pau/`; `eco` is an ECO round on the extracted routed block (`flow/scripts/eco.tcl`: Vt swaps that move no wire, and for what they leave a repair with new cells, a route of every signal net from its guides and swaps again), and `eco2` a second one when the first leaves misses, whose block the final stage streams; each round is a stage of its own, so a stopped run resumes after the last round that ended |
 | `make route-markers ITERATION=1` | where the router's markers of one iteration lie (the router writes none after the first, iteration 0), by kind, layer, region and 20 um tile (`scripts/route_markers.py`) |
